@@ -27,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the starting utilization of 54%: standard-cell area over the core
+# less the SRAMs and their 2 um halos, at the frozen RTL's 1,600 um2 of cells
+# in a core 97.2 um high with 1.08 um to the die
+[[goal]]
+figure = "die_area_um2"
+max = 8850

@@ -73,3 +73,9 @@ max = 10
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# outline: a strip 4.5 times as long as it is high, at the 108 um height that
+# the link layer and the atomic unit fix
+[[goal]]
+figure = "die_area_um2"
+max = 52488
