@@ -106,16 +106,16 @@ def check_utilization(checks, floorplan, settings):
     dbu = floorplan.getDbUnitsPerMicron()
     core = box(floorplan.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Count the channels and passages as free core, whether blocked or not
     clipped = [(max(area[0], core[0]), max(area[1], core[1]), min(area[2], core[2]), min(area[3], core[3]))
                for inst, halo, area in macro_keepouts(floorplan)]
-    clipped += placement_blockages(floorplan)
     keepout_area = union_area([shape for shape in clipped if shape[0] < shape[2] and shape[1] < shape[3]])
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in floorplan.getInsts() if is_cell(inst) and not is_physical_only(inst))
     target = float(setting(settings, "SLICE_CORE_UTILIZATION"))
     utilization = 100.0 * cell_area / (core_area - keepout_area)
     checks.report("starting utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% of {(core_area - keepout_area) / dbu / dbu:.0f} um2 free core, "
+                  f"{utilization:.1f}% of {(core_area - keepout_area) / dbu / dbu:.0f} um2 of core less SRAMs and halos, "
                   f"target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
 
 

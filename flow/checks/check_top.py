@@ -150,6 +150,14 @@ def check_utilization(checks, floorplan, settings):
                   f"target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
 
 
+def report_outline(placed):
+    dbu = placed.getDbUnitsPerMicron()
+    die = box(placed.getDieArea())
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    print(f"outline: {width:.3f} x {height:.3f} um, {width * height:.0f} um2, ratio {width / height:.2f}", flush=True)
+
+
 def check_spine(checks, placed):
     dbu = placed.getDbUnitsPerMicron()
     spine = spine_box(placed)
@@ -444,6 +452,7 @@ def main():
     chains = read_chains(args.chains)
 
     checks = Checks()
+    report_outline(placed)
     check_utilization(checks, floorplan, settings)
     check_spine(checks, placed)
     check_channels(checks, placed, settings)
