@@ -48,6 +48,11 @@ SLICE_ENV = DESIGN=$(SLICE_DESIGN) \
   CORE_MARGIN=$(SLICE_CORE_MARGIN) \
   MACRO_HALO=$(SLICE_MACRO_HALO) \
   DATA_CHANNEL=$(SLICE_DATA_CHANNEL) \
+  SIZING=$(SLICE_SIZING) \
+  ARRANGEMENT=$(SLICE_ARRANGEMENT) \
+  PORT_STRIP=$(SLICE_PORT_STRIP) \
+  PASSAGE_DENSITY=$(SLICE_PASSAGE_DENSITY) \
+  PLACE_ROUTABILITY=$(SLICE_PLACE_ROUTABILITY) \
   STACK_GAP=$(SLICE_STACK_GAP) \
   PIN_LAYER=$(SLICE_PIN_LAYER) \
   STRAP_PITCH=$(SLICE_STRAP_PITCH) \
@@ -89,10 +94,10 @@ $(SLICE)/$(1).odb: $(SLICE_STAMPS)/$(1).stamp $(3)
 endef
 
 $(eval $(call slice_stage,2_floorplan,flow/slice/floorplan.tcl,$(SLICE)/synth/$(SLICE_DESIGN).v,flow/slice/pdn.tcl,synth,\
-  $(SLICE_CORE_UTILIZATION) $(SLICE_CORE_HEIGHT) $(SLICE_CORE_MARGIN) $(SLICE_MACRO_HALO) $(SLICE_DATA_CHANNEL) $(SLICE_STACK_GAP) \
+  $(SLICE_CORE_UTILIZATION) $(SLICE_CORE_HEIGHT) $(SLICE_CORE_MARGIN) $(SLICE_MACRO_HALO) $(SLICE_SIZING) $(SLICE_ARRANGEMENT) $(SLICE_PORT_STRIP) $(SLICE_PASSAGE_DENSITY) $(SLICE_DATA_CHANNEL) $(SLICE_STACK_GAP) \
   $(SLICE_PIN_LAYER) $(SLICE_STRAP_PITCH) $(SLICE_STRAP_WIDTH)))
 $(eval $(call slice_stage,3_scan_swap,flow/scan/swap.tcl,$(SLICE)/2_floorplan.odb,,2_floorplan,))
-$(eval $(call slice_stage,4_global_place,flow/slice/global_place.tcl,$(SLICE)/3_scan_swap.odb,,3_scan_swap,$(SLICE_PLACE_DENSITY)))
+$(eval $(call slice_stage,4_global_place,flow/slice/global_place.tcl,$(SLICE)/3_scan_swap.odb,,3_scan_swap,$(SLICE_PLACE_DENSITY) $(SLICE_PLACE_ROUTABILITY)))
 $(eval $(call slice_stage,5_scan_stitch,flow/scan/stitch.tcl,$(SLICE)/4_global_place.odb,,4_global_place,$(SLICE_SCAN_CHAINS)))
 $(eval $(call slice_stage,6_place,flow/slice/detail_place.tcl,$(SLICE)/5_scan_stitch.odb,,5_scan_stitch,))
 

@@ -59,6 +59,15 @@ for index in layout.layer_indexes():
     elif info.name == "M4.PIN":
         canvas.shapes(pins).insert(top.shapes(index))
 
+# Mark the global router's congested gcells, if its report is given
+congestion = picture.layer(53, 0)
+if os.environ.get("CONGESTION"):
+    with open(os.environ["CONGESTION"]) as report:
+        for corners in re.findall(r"bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)", report.read()):
+            x_min, y_min, x_max, y_max = (round(float(value) / layout.dbu) for value in corners)
+            canvas.shapes(congestion).insert(pya.Box(x_min, y_min, x_max, y_max))
+    print(f"image: {canvas.shapes(congestion).size()} congested gcells")
+
 # Draw on a white ground
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -74,7 +83,8 @@ for number, (name, pattern, colour) in enumerate(kinds, 1):
     node.frame_color = colour
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
-for source, colour, pattern in (("50/0", 0x000000, 1), ("51/0", 0x7030a0, 0), ("52/0", 0x000000, 0)):
+for source, colour, pattern in (("50/0", 0x000000, 1), ("51/0", 0x7030a0, 0), ("52/0", 0x000000, 0),
+                                ("53/0", 0xff00ff, 0)):
     # Pattern 1 draws the outline hollow
     node = pya.LayerPropertiesNode()
     node.source = source

@@ -19,7 +19,23 @@ SLICE_CORE_UTILIZATION := 54
 SLICE_CORE_HEIGHT := 97.2
 SLICE_CORE_MARGIN := 1.08
 SLICE_MACRO_HALO := 2
-SLICE_DATA_CHANNEL := 10
+
+# Core width from the utilization over the core less the SRAMs and halos
+# (specification), or over the rows outside the macro columns (regions)
+SLICE_SIZING := specification
+
+# Split: the key SRAM faces the first data column across a logic channel
+# that holds the valid table; stack: the data columns face each other
+SLICE_ARRANGEMENT := split
+
+# Narrowest channel, which the floorplan widens for its cells
+SLICE_DATA_CHANNEL := 6
+
+# No region along the port edge, whose boundary crowded the routing
+SLICE_PORT_STRIP := 0
+
+# Cell density allowed in the passages above and below the macro columns
+SLICE_PASSAGE_DENSITY := 30
 SLICE_STACK_GAP := 0.48
 SLICE_PIN_LAYER := M4
 
@@ -36,6 +52,7 @@ SLICE_FEED_PITCH := 10.8
 
 # Placement
 SLICE_PLACE_DENSITY := 0.70
+SLICE_PLACE_ROUTABILITY := 1
 SLICE_SCAN_CHAINS := 4
 
 # Clock tree and timing repair, at both corners

@@ -34,30 +34,43 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# Three macro columns of one key SRAM or two data SRAMs each, with a halo all
-# round and the data channel between the data columns, take the west part of
-# the core at its full height. The standard cells fill the rest at the target
-# utilization.
-# The SRAMs cover M1 to M4, so only the passages above and below the columns
-# carry wires east. Cells placed in the channel or the passages would load
-# them with far more nets than they have tracks, so that block holds no cells.
+# Utilization is the standard-cell area over the core less the SRAMs and their
+# halos. The macros stand in three columns of one key SRAM or two data SRAMs
+# each. The SRAMs cover M1 to M4, so only the passages above and below the
+# columns carry wires from west to east.
 set halo $::env(MACRO_HALO)
 set macro_width [micron [$key_master getWidth]]
 set column_height [micron [$key_master getHeight]]
+set data_height [micron [$data_master getHeight]]
 set core_height $::env(CORE_HEIGHT)
-set macro_block_width [expr {3 * ($macro_width + 2 * $halo) + $::env(DATA_CHANNEL)}]
-set macro_area [expr {$macro_block_width * $core_height}]
+set column_width [expr {$macro_width + 2 * $halo}]
+set keepout_area [expr {$column_width * ($column_height + 2 * $halo) + \
+  2 * $column_width * (2 * $data_height + $::env(STACK_GAP) + 2 * $halo)}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set site_width 0.054
-set core_width [expr {($macro_area + $cell_area / $utilization) / $core_height}]
+
+# Count the passages as free core when the sizing is the specification's,
+# and leave them to wires otherwise
+switch $::env(SIZING) {
+  specification {
+    set core_width [expr {($keepout_area + $cell_area / $utilization) / $core_height}]
+  }
+  regions {
+    set core_width [expr {3 * $column_width + $cell_area / $utilization / $core_height}]
+  }
+  default {
+    error "floorplan: unknown sizing $::env(SIZING)"
+  }
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cell area %.1f um2, macro block %.3f um wide, %.1f um2" $cell_area $macro_block_width $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cell area %.1f um2, SRAMs with halos %.1f um2, %s sizing" $cell_area $keepout_area $::env(SIZING)]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2" $core_width $core_height \
+  $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "floorplan: starting utilization %.1f%%" \
-  [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+  [expr {100 * $cell_area / ($core_width * $core_height - $keepout_area)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -65,26 +78,185 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(TRACKS_FILE)
 set_layers
 
-# Place the macro columns on the west side, away from the port edge
-# From west to east: data SRAMs with their pins east, the data channel, data
-# SRAMs with their pins west, then the key SRAM with its pins east toward the
-# logic. The two inner columns stand back to back. Each column starts on a
-# site, and its bottom on a multiple of 0.048 um, so that the macros' M4 pins
-# land on tracks.
+# Find the valid table
+# Its flops, the logic that only they and the set addresses feed (the read
+# select), and the logic that feeds only them (the write decode). It has few
+# nets to the rest of the slice, so it can stand apart from the port logic.
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc valid_table_cells {block} {
+  set pure_in {}
+  set pure_out {}
+  set logic {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_flop $inst]} {
+      if {[string match u_valid_table.* $name]} {
+        dict set pure_in $name 1
+        dict set pure_out $name 1
+      } elseif {[regexp {^(command_set|compare_set|query_set_reg)} $name]} {
+        dict set pure_in $name 1
+      }
+    } elseif {![[$inst getMaster] isBlock] && [llength [$inst getITerms]] > 2} {
+      lappend logic $inst
+    }
+  }
+
+  # Grow both sets until they stop changing
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $logic {
+      set name [$inst getName]
+      if {![dict exists $pure_in $name]} {
+        set inputs 0
+        set pure 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          incr inputs
+          set driver [net_driver [$iterm getNet]]
+          if {$driver eq "NULL" || ![dict exists $pure_in [$driver getName]]} {
+            set pure 0
+            break
+          }
+        }
+        if {$pure && $inputs} {
+          dict set pure_in $name 1
+          set changed 1
+        }
+      }
+      if {![dict exists $pure_out $name]} {
+        set sinks 0
+        set pure 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {[llength [$net getBTerms]]} {
+            set pure 0
+          }
+          foreach sink [$net getITerms] {
+            if {$sink eq $iterm} {
+              continue
+            }
+            incr sinks
+            if {![dict exists $pure_out [[$sink getInst] getName]]} {
+              set pure 0
+            }
+          }
+        }
+        if {$pure && $sinks} {
+          dict set pure_out $name 1
+          set changed 1
+        }
+      }
+    }
+  }
+
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_valid_table.* $name] || ![is_flop $inst] && \
+        ([dict exists $pure_in $name] || [dict exists $pure_out $name])} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc cell_area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  }
+  return $area
+}
+
+set valid_cells [valid_table_cells $block]
+set valid_area [cell_area_of $valid_cells]
+puts [format "floorplan: valid table %d cells, %.1f um2" [llength $valid_cells] $valid_area]
+
+# Place the macro columns
+# Each column starts on a site, and its bottom on a multiple of 0.048 um, so
+# that the macros' M4 pins land on tracks. The stacked data SRAMs stand
+# apart, because wires to the pins at the ends of their pin edges break M4
+# spacing to the other macro's obstruction when the two abut.
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
 set column_bottom [snap [expr {$margin + ($core_height - $column_height) / 2}] 0.048]
-set data_height [micron [$data_master getHeight]]
-
-# Stand the stacked data SRAMs apart
-# Wires to the pins at the ends of their pin edges break M4 spacing to the
-# other macro's obstruction when the two abut.
 set upper_y [expr {$column_bottom + $data_height + $::env(STACK_GAP)}]
 set west_x [snap [expr {$margin + $halo}] $site_width]
-set middle_x [snap [expr {$west_x + $macro_width + 2 * $halo + $::env(DATA_CHANNEL)}] $site_width]
-set key_x [snap [expr {$middle_x + $macro_width + 2 * $halo}] $site_width]
+
+# Size the channel for the valid table, and in the split arrangement also for
+# the cells at the key SRAM's pins, at the utilization that the rows outside
+# the macro columns then have
+set key_cells {}
+foreach iterm [[lindex $key_macros 0] getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {![[$inst getMaster] isBlock] && [lsearch -exact $valid_cells $inst] < 0} {
+      lappend key_cells $inst
+    }
+  }
+}
+set key_area [cell_area_of [lsort -unique $key_cells]]
+set row_utilization [expr {$cell_area / (($core_width - 3 * $column_width) * $core_height)}]
+set channel_area [expr {$::env(ARRANGEMENT) eq "split" ? $valid_area + $key_area : $valid_area}]
+set channel [expr {max($::env(DATA_CHANNEL), $channel_area / $row_utilization / $core_height)}]
+puts [format "floorplan: rows at %.1f%%, channel %.2f um for %.1f um2 (key SRAM's cells %.1f um2)" \
+  [expr {100 * $row_utilization}] $channel $channel_area $key_area]
+
+# Stack: data SRAMs with their pins east, the data channel with the valid
+# table, data SRAMs with their pins west, then the key SRAM with its pins
+# east toward the port logic.
+# Split: data SRAMs with their pins east, a logic channel with the valid
+# table and the key logic, the key SRAM with its pins west, then data SRAMs
+# with their pins east toward the port logic. The key SRAM and the second
+# data column stand back to back.
+switch $::env(ARRANGEMENT) {
+  stack {
+    set middle_x [snap [expr {$west_x + $macro_width + 2 * $halo + $channel}] $site_width]
+    set key_x [snap [expr {$middle_x + $macro_width + 2 * $halo}] $site_width]
+    set middle_orientation R0
+    set key_orientation MY
+    set channel_left [expr {$west_x + $macro_width + $halo}]
+    set channel_right [expr {$middle_x - $halo}]
+    set block_edge [expr {$key_x + $macro_width + $halo}]
+  }
+  split {
+    set key_x [snap [expr {$west_x + $macro_width + 2 * $halo + $channel}] $site_width]
+    set middle_x [snap [expr {$key_x + $macro_width + 2 * $halo}] $site_width]
+    set middle_orientation MY
+    set key_orientation R0
+    set channel_left [expr {$west_x + $macro_width + $halo}]
+    set channel_right [expr {$key_x - $halo}]
+    set block_edge [expr {$middle_x + $macro_width + $halo}]
+  }
+  default {
+    error "floorplan: unknown arrangement $::env(ARRANGEMENT)"
+  }
+}
 
 set rows {}
 foreach inst $data_macros {
@@ -94,13 +266,13 @@ set data_macros [lmap row [lsort -dictionary -index 0 $rows] {lindex $row 1}]
 foreach inst $data_macros place [list \
     [list $west_x $column_bottom MY] \
     [list $west_x $upper_y MY] \
-    [list $middle_x $column_bottom R0] \
-    [list $middle_x $upper_y R0]] {
+    [list $middle_x $column_bottom $middle_orientation] \
+    [list $middle_x $upper_y $middle_orientation]] {
   lassign $place x y orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 place_macro -macro_name [[lindex $key_macros 0] getName] -location [list $key_x $column_bottom] \
-  -orientation MY -exact
+  -orientation $key_orientation -exact
 
 # Keep cells out of a halo round each macro
 foreach inst [concat $key_macros $data_macros] {
@@ -110,14 +282,40 @@ foreach inst [concat $key_macros $data_macros] {
     [micron [lindex [$inst getLocation] 0]] [micron [lindex [$inst getLocation] 1]] [$inst getOrient]]
 }
 
-# Keep cells out of the macro block, channel and passages included
-# The blockage is soft, so that the rows, rails and taps stay, and the SRAMs'
-# clock buffers and repair buffers at their pins may still be placed there.
-set macro_block_edge [snap [expr {$key_x + $macro_width + $halo}] $site_width]
-set blockage [odb::dbBlockage_create $block [dbu $margin] [dbu $margin] [dbu $macro_block_edge] \
-  [dbu [expr {$margin + $core_height}]]]
-$blockage setSoft
-puts [format "floorplan: no cells west of x %.3f um" $macro_block_edge]
+# Hold the valid table in the channel
+# The region is as wide as the channel and as high as the table needs at the
+# target utilization, centred on the core.
+set region_height [expr {min($core_height, $valid_area / $row_utilization / ($channel_right - $channel_left))}]
+set region_bottom [expr {$margin + ($core_height - $region_height) / 2}]
+set region [odb::dbRegion_create $block valid_table]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $channel_left] [dbu $region_bottom] [dbu $channel_right] \
+  [dbu [expr {$region_bottom + $region_height}]]
+set group [odb::dbGroup_create $region valid_table]
+foreach inst $valid_cells {
+  $group addInst $inst
+}
+puts [format "floorplan: valid table in the channel from x %.3f to %.3f um, %.1f um high" \
+  $channel_left $channel_right $region_height]
+
+# Keep the passages mostly for wires
+# Every net between the columns' two sides runs through the passages. With
+# the sizing of the specification they hold cells up to a density that
+# leaves the wires their tracks; otherwise they hold none. The blockages are
+# soft, so that the rows, rails and taps stay, and the SRAMs' clock buffers
+# and repair buffers at their pins may still be placed there.
+set macro_block_edge [snap $block_edge $site_width]
+set passage_density [expr {$::env(SIZING) eq "regions" ? 0 : $::env(PASSAGE_DENSITY)}]
+foreach box [list [list $margin $channel_left] [list $channel_right $macro_block_edge]] {
+  lassign $box left right
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $margin] [dbu $right] \
+    [dbu [expr {$margin + $core_height}]]]
+  $blockage setSoft
+  if {$passage_density > 0} {
+    $blockage setMaxDensity $passage_density
+  }
+}
+puts [format "floorplan: passages west of x %.3f um at most %g%% full" $macro_block_edge $passage_density]
 
 # Keep the port registers and the response buffer along the port edge, in
 # the strip east of the key SRAM's halo. Other cells may go there too.
@@ -156,36 +354,38 @@ proc port_registers {block} {
   return [lsort -unique $found]
 }
 
-set members [port_registers $block]
-foreach inst [$block getInsts] {
-  if {[string match u_response_buffer.* [$inst getName]]} {
-    lappend members $inst
+if {$::env(PORT_STRIP)} {
+  set members [port_registers $block]
+  foreach inst [$block getInsts] {
+    if {[string match u_response_buffer.* [$inst getName]]} {
+      lappend members $inst
+    }
   }
-}
-set members [lsort -unique $members]
-set member_area 0.0
-foreach inst $members {
-  set master [$inst getMaster]
-  set member_area [expr {$member_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
-}
+  set members [lsort -unique $members]
+  set member_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  }
 
-# Size the strip for its members at the target utilization
-# The placer closes a region to every other cell, so it must leave the rest
-# of the free core to them.
-set core_right [expr {$margin + $core_width}]
-set strip_width [expr {$member_area / $utilization / $core_height}]
-set strip_left [snap [expr {max($macro_block_edge, $core_right - $strip_width)}] $site_width]
-set strip [list [dbu $strip_left] [dbu $margin] [dbu $core_right] [dbu [expr {$margin + $core_height}]]]
-set region [odb::dbRegion_create $block port_edge]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}$strip
-set group [odb::dbGroup_create $region port_edge]
-foreach inst $members {
-  $group addInst $inst
+  # Size the strip for its members at the target utilization
+  # The placer closes a region to every other cell, so it must leave the rest
+  # of the free core to them.
+  set core_right [expr {$margin + $core_width}]
+  set strip_width [expr {$member_area / $row_utilization / $core_height}]
+  set strip_left [snap [expr {max($macro_block_edge, $core_right - $strip_width)}] $site_width]
+  set strip [list [dbu $strip_left] [dbu $margin] [dbu $core_right] [dbu [expr {$margin + $core_height}]]]
+  set region [odb::dbRegion_create $block port_edge]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$strip
+  set group [odb::dbGroup_create $region port_edge]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set strip_area [expr {[micron [expr {[lindex $strip 2] - [lindex $strip 0]}]] * [micron [expr {[lindex $strip 3] - [lindex $strip 1]}]]}]
+  puts [format "floorplan: %d port registers and response buffer cells, %.0f um2, in a strip of %.0f um2" \
+    [llength $members] $member_area $strip_area]
 }
-set strip_area [expr {[micron [expr {[lindex $strip 2] - [lindex $strip 0]}]] * [micron [expr {[lindex $strip 3] - [lindex $strip 1]}]]}]
-puts [format "floorplan: %d port registers and response buffer cells, %.0f um2, in a strip of %.0f um2" \
-  [llength $members] $member_area $strip_area]
 
 # Insert tap and end cells
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

@@ -9,8 +9,11 @@ set_layers
 # Buffer the ports
 buffer_ports
 
-# Place for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place for timing and routing
+# The routability mode spreads the cells at the SRAMs' pin edges and at the
+# passages, where the global router found the gcells short of tracks.
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 run_hook global_place
 save_stage
