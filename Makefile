@@ -108,7 +108,7 @@ SLICE_CTS_ENV := $(SLICE_REPAIR_ENV) CTS_MAX_SKEW=$(SLICE_CTS_MAX_SKEW) CTS_MAX_
   SRAM_CLOCK_BUFFER=$(SLICE_SRAM_CLOCK_BUFFER)
 SLICE_SHIFT_SDC := sdc/eot_slice_shift.sdc
 
-$(eval $(call slice_stage,7_cts,flow/slice/cts.tcl,$(SLICE)/6_place.odb,$(SLICE_CORNER_LIBS),6_place,,$(SLICE_CTS_ENV)))
+$(eval $(call slice_stage,7_cts,flow/slice/cts.tcl,$(SLICE)/6_place.odb,flow/scan/reorder.tcl $(SLICE_CORNER_LIBS),6_place,,$(SLICE_CTS_ENV)))
 $(eval $(call slice_stage,8_scan_hold,flow/slice/scan_hold.tcl,$(SLICE)/7_cts.odb,$(SLICE_SHIFT_SDC),7_cts,,\
   $(SLICE_REPAIR_ENV) SDC_FILE=$(SLICE_SHIFT_SDC)))
 $(eval $(call slice_stage,9_global_route,flow/slice/global_route.tcl,$(SLICE)/8_scan_hold.odb,,8_scan_hold,,$(SLICE_REPAIR_ENV)))

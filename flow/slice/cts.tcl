@@ -64,6 +64,10 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
+# Reorder the scan chains by clock leaf
+source flow/scan/reorder.tcl
+reorder_scan_chains
+
 # Read the constraints again against the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -51,6 +51,10 @@ set ::tree_options {}
 run_hook clock_tree
 clock_tree_synthesis {*}$::tree_options
 
+# Reorder the scan chains by clock leaf
+source flow/scan/reorder.tcl
+reorder_scan_chains
+
 # Read the constraints again against the built tree
 # The port budgets count from the mean clock arrival at the registers, which
 # only the built tree gives.

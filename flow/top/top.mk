@@ -91,7 +91,7 @@ TOP_SHIFT_SDC := sdc/eot_top_shift.sdc
 TOP_VIEW_ENV = $(TOP_CORNER_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_LIB)" \
   FAST_LIB_FILES="$(FAST_LIB_FILES) $(TOP_SLICE_FAST_LIB)"
 
-$(eval $(call top_stage,7_cts,flow/top/cts.tcl,$(TOP)/6_place.odb,$(TOP_SLICE_FAST_BUDGET_LIB) $(FAST_LIB_FILES),6_place,$(TOP_CTS_ENV)))
+$(eval $(call top_stage,7_cts,flow/top/cts.tcl,$(TOP)/6_place.odb,flow/scan/reorder.tcl $(TOP_SLICE_FAST_BUDGET_LIB) $(FAST_LIB_FILES),6_place,$(TOP_CTS_ENV)))
 $(eval $(call top_stage,8_scan_hold,flow/top/scan_hold.tcl,$(TOP)/7_cts.odb,$(TOP_SHIFT_SDC),7_cts,\
   $(TOP_CORNER_ENV) SDC_FILE=$(TOP_SHIFT_SDC)))
 $(eval $(call top_stage,9_global_route,flow/top/global_route.tcl,$(TOP)/8_scan_hold.odb,,8_scan_hold,$(TOP_CORNER_ENV)))
