@@ -258,3 +258,4 @@ ci:
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh
+include flow/handoff/handoff.mk
