@@ -6,6 +6,19 @@ read_db $::env(INPUT)
 read_constraints
 set_layers
 
+# Make the passages' blockages soft
+# Global placement has kept their density. Detailed placement would treat a
+# partial blockage as a hard one, over the tap cells in its rows.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    set soft [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $soft setSoft
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

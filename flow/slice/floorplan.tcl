@@ -283,10 +283,13 @@ foreach inst [concat $key_macros $data_macros] {
 }
 
 # Hold the valid table in the channel
-# The region is as wide as the channel and as high as the table needs at the
-# target utilization, centred on the core.
-set region_height [expr {min($core_height, $valid_area / $row_utilization / ($channel_right - $channel_left))}]
-set region_bottom [expr {$margin + ($core_height - $region_height) / 2}]
+# The region is as wide as the channel and stays between the passages, where
+# the channel's wires turn east.
+set passage_bottom [expr {$column_bottom - $halo}]
+set passage_top [expr {$column_bottom + max($column_height, 2 * $data_height + $::env(STACK_GAP)) + $halo}]
+set region_height [expr {min($passage_top - $passage_bottom, \
+  $valid_area / $row_utilization / ($channel_right - $channel_left))}]
+set region_bottom [expr {($passage_bottom + $passage_top - $region_height) / 2}]
 set region [odb::dbRegion_create $block valid_table]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu $channel_left] [dbu $region_bottom] [dbu $channel_right] \
@@ -301,18 +304,19 @@ puts [format "floorplan: valid table in the channel from x %.3f to %.3f um, %.1f
 # Keep the passages mostly for wires
 # Every net between the columns' two sides runs through the passages. With
 # the sizing of the specification they hold cells up to a density that
-# leaves the wires their tracks; otherwise they hold none. The blockages are
-# soft, so that the rows, rails and taps stay, and the SRAMs' clock buffers
-# and repair buffers at their pins may still be placed there.
+# leaves the wires their tracks; otherwise they hold none. Detailed
+# placement makes the blockages soft, so that the rows, rails and taps stay,
+# and the SRAMs' clock buffers and repair buffers at their pins may still be
+# placed there.
 set macro_block_edge [snap $block_edge $site_width]
 set passage_density [expr {$::env(SIZING) eq "regions" ? 0 : $::env(PASSAGE_DENSITY)}]
-foreach box [list [list $margin $channel_left] [list $channel_right $macro_block_edge]] {
-  lassign $box left right
-  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $margin] [dbu $right] \
-    [dbu [expr {$margin + $core_height}]]]
-  $blockage setSoft
+foreach box [list [list $margin $passage_bottom] [list $passage_top [expr {$margin + $core_height}]]] {
+  lassign $box bottom top
+  set blockage [odb::dbBlockage_create $block [dbu $margin] [dbu $bottom] [dbu $macro_block_edge] [dbu $top]]
   if {$passage_density > 0} {
     $blockage setMaxDensity $passage_density
+  } else {
+    $blockage setSoft
   }
 }
 puts [format "floorplan: passages west of x %.3f um at most %g%% full" $macro_block_edge $passage_density]

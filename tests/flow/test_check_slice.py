@@ -89,6 +89,17 @@ def main():
         expect("M7 routing fails", status == 1 and any(line.startswith("FAIL routing layer setting") for line in lines),
                f"exit {status}, {[line for line in lines if line.startswith('FAIL')]}")
 
+        # A target utilization that the floorplan was not sized for fails
+        print("test: settings that ask for 40% utilization", flush=True)
+        settings = re.sub(r"^SLICE_CORE_UTILIZATION\s*:=.*$", "SLICE_CORE_UTILIZATION := 40",
+                          config.read_text(), flags=re.M)
+        bad_config = scratch / "utilization.mk"
+        bad_config.write_text(settings)
+        status, lines, output = run_check(bad_config, floorplan, placed, chains)
+        expect("wrong utilization fails", status == 1
+               and any(line.startswith("FAIL starting utilization") for line in lines),
+               f"exit {status}, {[line for line in lines if line.startswith('FAIL')]}")
+
         # A chain file with one flop missing fails the chain checks
         print("test: a chain that leaves out one flop", flush=True)
         chain_lines = chains.read_text().splitlines()
