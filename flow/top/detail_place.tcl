@@ -231,12 +231,96 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Find the clock gates and the registers behind each
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  lappend gates $inst $sinks
+}
+
+proc report_gates {stage gates} {
+  set total 0.0
+  set worst 0.0
+  foreach {inst sinks} $gates {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    }
+    set box [$inst getBBox]
+    set distance [micron [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]]
+    set total [expr {$total + $distance}]
+    set worst [expr {max($worst, $distance)}]
+  }
+  set count [expr {[llength $gates] / 2}]
+  puts [format "%s: %d clock gates %.1f um from their registers' centre on average, %.1f um at most" \
+    $stage $count [expr {$total / $count}] $worst]
+}
+report_gates "detail place" $gates
+
+# Hold the gates at their registers' centre through the repair
+# Detailed improvement would otherwise pull them toward their enable logic.
+foreach {inst sinks} $gates {
+  $inst setPlacementStatus FIRM
+}
+
+# Clock each gate early by an estimate of its tree while setup is repaired
+# Placement times ideal clocks, but after the tree a gate is clocked before
+# its registers by its own delay and the buffer levels below it, on average
+# 37, 88, 131 and 185 ps for 0 to 3 levels in run top-route-8. The tree
+# drives up to 8 registers from the gate itself, puts one buffer below the
+# gate for a leaf cluster of up to 24 registers, and a second level for up
+# to ten clusters. The registers behind the gate keep their ideal clock.
+# The latencies are taken off after the repair, and the database keeps no
+# constraints, so the stages from the tree on never see them.
+set gate_early {37 88 131 185}
+set gate_pins {}
+set levels_count {}
+foreach {inst sinks} $gates {
+  set count [llength $sinks]
+  if {$count <= 8} {
+    set levels 0
+  } elseif {$count <= 24} {
+    set levels 1
+  } elseif {$count <= 240} {
+    set levels 2
+  } else {
+    set levels 3
+  }
+  dict incr levels_count $levels
+  set clock_pin [get_pins [$inst getName]/CLK]
+  set gated_pin [get_pins [$inst getName]/GCLK]
+  set_clock_latency -[lindex $gate_early $levels] $clock_pin
+  set_clock_latency 0 $gated_pin
+  lappend gate_pins $clock_pin $gated_pin
+}
+puts "detail place: clock gates by estimated levels below them: [lsort -stride 2 -integer $levels_count]"
+
 # Repair setup on the legal placement, then legalize the new cells
 estimate_parasitics -placement
+report_corners "detail place, gates clocked early"
 repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+report_corners "detail place repaired, gates clocked early"
+unset_clock_latency $gate_pins
+report_corners "detail place repaired"
+
+foreach {inst sinks} $gates {
+  $inst setPlacementStatus PLACED
+}
+report_gates "detail place repaired" $gates
 
 # Count the repeaters that repair kept
 set kept 0
