@@ -40,7 +40,9 @@ SLICE_STACK_GAP := 0.48
 SLICE_PIN_LAYER := M4
 
 # Power grid
-SLICE_STRAP_PITCH := 10.8
+# Each net has an M5 strap every 8.64 um, so that the 11.5 um logic channel
+# holds one of each net and no cell there is over 4.3 um of rail from either.
+SLICE_STRAP_PITCH := 8.64
 SLICE_STRAP_WIDTH := 0.12
 
 # Supply feed points of the drop analysis, where the top's M8 straps cross

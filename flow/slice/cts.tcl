@@ -32,20 +32,29 @@ run_hook clock_tree
 clock_tree_synthesis {*}$::tree_options
 
 # Drive each SRAM clock pin from the root by a buffer of its own
-# The data SRAMs' buffers stand midway across the data channel, where both
-# supply nets have a strap within 4 um, and the key SRAM's at the edge of the
-# cell rows. The macros' clocks then arrive ahead of the registers' by about
-# the depth of the register tree, which reads from the macros gain and writes
-# into them pay.
+# Each buffer stands in the logic that the macro's pin edge faces, midway
+# between the VDD and the VSS strap nearest the pin, because a BUFx12f beside
+# the halo with one net's strap 10 um away dropped 2.3% of VDD (run
+# slice-route-12). The macros' clocks then arrive ahead of the registers' by
+# about the depth of the register tree, which reads from the macros gain and
+# writes into them pay.
+proc strap_centres {net_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDX] > [$wire getDY]} continue
+      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+set vdd_straps [strap_centres VDD]
+set vss_straps [strap_centres VSS]
 set root [[$block findBTerm clk] getNet]
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set data_pin_x {}
-foreach iterm $sram_pins {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x64"} {
-    lappend data_pin_x [lindex [$iterm getAvgXY] 1]
-  }
-}
-set channel_x [expr {round(([tcl::mathfunc::min {*}$data_pin_x] + [tcl::mathfunc::max {*}$data_pin_x]) / 2)}]
+set buffer_width [$buffer_master getWidth]
+set halo [dbu $::env(MACRO_HALO)]
 foreach iterm $sram_pins {
   set macro [$iterm getInst]
   regsub -all {[^A-Za-z0-9]+} [$macro getName] _ base
@@ -55,11 +64,29 @@ foreach iterm $sram_pins {
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  if {[[$macro getMaster] getName] eq "fakeram_256x64"} {
-    set x $channel_x
+  lassign [$iterm getAvgXY] found pin_x y
+
+  # Take the strap pair nearest the pin on the side that the pins face
+  set box [$macro getBBox]
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+  set best {}
+  foreach vdd $vdd_straps {
+    foreach vss $vss_straps {
+      if {abs($vdd - $vss) > [dbu 6]} continue
+      set left [expr {min($vdd, $vss)}]
+      set right [expr {max($vdd, $vss)}]
+      if {$east && $left < [$box xMax] + $halo || !$east && $right > [$box xMin] - $halo} continue
+      set x [expr {($vdd + $vss - $buffer_width) / 2}]
+      set distance [expr {abs($x - $pin_x)}]
+      if {![llength $best] || $distance < [lindex $best 1]} {
+        set best [list $x $distance]
+      }
+    }
   }
-  $buffer setLocation $x $y
+  if {![llength $best]} {
+    error "clock tree: no strap pair beside [$macro getName]"
+  }
+  $buffer setLocation [lindex $best 0] $y
   $buffer setPlacementStatus PLACED
 }
 detailed_placement

@@ -19,6 +19,17 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Release the valid table's region
+# Global placement has put the table in its channel. The clock tree's and the
+# repairs' buffers join no group, and would be kept out of the channel.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

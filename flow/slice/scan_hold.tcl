@@ -13,6 +13,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners "scan shift"
 
+# Repair the scan enable's slew, which the functional constraints hold
+# constant, once the tree has moved the clock gates that it reaches
+repair_design
+
 # Repair hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
