@@ -26,10 +26,15 @@ TOP_SLICE_INSTANCES := u_slice_w1 u_slice_w0 u_slice_e0 u_slice_e1
 
 # Floorplan, in um
 # Slice origins lie on the site grid and on the M4 and M5 tracks.
-TOP_END_MARGIN := 5.0
+# A channel holds a slice halo on each side and, between them, rows as wide
+# as one VDD and one VSS strap of M5 need (5.4 um and a strap), which hold
+# two columns of repeaters. Slice origins are rounded down to the grid, so a
+# channel comes out up to 0.432 um narrower. The outer slices' halos reach
+# the die's ends.
+TOP_END_MARGIN := 0.864
 TOP_EDGE_MARGIN := 4.32
 TOP_CORE_INSET := 0.54
-TOP_CHANNEL_WIDTH := 12.0
+TOP_CHANNEL_WIDTH := 7.776
 TOP_SPINE_UTILIZATION := 65
 TOP_SLICE_HALO := 0.864
 TOP_SLICE_GRID := 0.432 2.16
