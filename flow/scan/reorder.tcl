@@ -441,3 +441,60 @@ proc reorder_scan_chains {} {
   }
   puts "scan reorder: $chain chains, $total_before hops across leaves before and $total_after after, $total_removed buffers and inverters removed"
 }
+
+# Write the chains as the final database has them, in the format of the
+# stitching's report: the flops in shift order and, at the top, the slices
+# passed, with one inverter named for each hop that inverts
+proc write_scan_chains {path} {
+  set block [ord::get_db_block]
+  set file [open $path w]
+  set top 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master findMTerm "scan_in\[0\]"] ne "NULL"} {
+      set top 1
+      break
+    }
+  }
+  if {$top} {
+    puts $file "# chain scan_in scan_out spine_length inverted_at_spine_end, then each element in order"
+  } else {
+    puts $file "# chain scan_in scan_out length inverted_at_end"
+  }
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set lines {}
+    set flops 0
+    set inverted 0
+    foreach element [scan_trace $chain] {
+      lassign $element kind term pins inversions
+      if {$inversions % 2} {
+        set inverter {}
+        foreach iterm $pins {
+          if {[scan_inverter [$iterm getInst]]} {
+            set inverter [[$iterm getInst] getName]
+          }
+        }
+        if {$top} {
+          lappend lines "  $inverter"
+        }
+        incr inverted
+      }
+      switch $kind {
+        flop {
+          lappend lines "  [[$term getInst] getName]"
+          incr flops
+        }
+        block {
+          lappend lines "  [[$term getInst] getName]"
+        }
+      }
+    }
+    if {!$top} {
+      set inverted [expr {$inverted % 2}]
+    }
+    puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flops $inverted"
+    puts $file [join $lines \n]
+    puts "scan chains: chain $chain, $flops flops, $inverted inverting hops"
+  }
+  close $file
+}
