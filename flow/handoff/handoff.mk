@@ -128,12 +128,22 @@ $(HANDOFF_REPORTS) &: $(HANDOFF_TOP_STAMP) $(HANDOFF_SLICE_STAMP)
 	cp $(TOP_REPORTS)/11_final_shift.rpt $(HANDOFF)/timing/$(TOP_DESIGN)_final_shift.rpt
 	cp $(SLICE_REPORTS)/11_final_timing.rpt $(HANDOFF)/timing/$(SLICE_DESIGN)_final.rpt
 
+# Scan chains of both final databases, in shift order
+HANDOFF_CHAINS := $(HANDOFF)/scan/$(TOP_DESIGN)_chains.txt $(HANDOFF)/scan/$(SLICE_DESIGN)_chains.txt
+$(HANDOFF)/scan/$(TOP_DESIGN)_chains.txt: $(TOP_REPORTS)/scan_chains_final.txt $(HANDOFF_TOP_STAMP)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/scan/$(SLICE_DESIGN)_chains.txt: $(SLICE_REPORTS)/scan_chains_final.txt $(HANDOFF_SLICE_STAMP)
+	@mkdir -p $(@D)
+	cp $< $@
+
 HANDOFF_VIEWS := \
   $(foreach design,$(TOP_DESIGN) $(SLICE_DESIGN),$(foreach kind,gds lef v spef,$(HANDOFF)/$(design)/$(design).$(kind)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(design)/$(design)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(design)/$(design)_$(mode).sdc)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/timing/$(TOP_DESIGN)_port_slack_$(corner).csv) \
-  $(HANDOFF)/budgets/$(SLICE_DESIGN)_budgets.csv $(HANDOFF_PINS) $(HANDOFF_REPORTS)
+  $(HANDOFF)/budgets/$(SLICE_DESIGN)_budgets.csv $(HANDOFF_PINS) $(HANDOFF_REPORTS) $(HANDOFF_CHAINS)
 
 # Manifest of every file, the commit and the runs behind them
 # It is written on every call, because the state of the checkout is one of

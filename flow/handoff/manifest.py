@@ -77,6 +77,12 @@ def describe(relative, args):
          f"Final timing summary of the top, {{0}} mode ({top_run})", f"the slices' timing views and {SRAMS}"),
         (rf"timing/{SLICE}_final\.rpt", f"{slice_}/reports/11_final_timing.rpt",
          f"Final timing summary of the slice ({slice_run})", SRAMS),
+        (rf"scan/{TOP}_chains\.txt", f"{top}/reports/scan_chains_final.txt",
+         f"Scan chains of the final top in shift order: the slices passed, the spine's flops and one inverter "
+         f"for each hop that inverts ({top_run})", "the final top database, traced by flow/scan/chains.tcl"),
+        (rf"scan/{SLICE}_chains\.txt", f"{slice_}/reports/scan_chains_final.txt",
+         f"Scan chains of the final slice in shift order ({slice_run})",
+         "the final slice database, traced by flow/scan/chains.tcl"),
         (rf"timing/{TOP}_port_slack_(\w+)\.csv", f"{top}/11_final.odb",
          "Setup and hold slack of every top port at the {0} corner, functional mode, with port drivers, and each "
          "port's clock reconvergence credit, which the read-back holds the {0} model to",
