@@ -13,6 +13,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners "scan shift"
 
+# Repair the scan enable's slew, which the functional constraints hold
+# constant, with 10% in hand for the routed wires: the spine's enable tree
+# reached 334 ps against 320 at sign-off in a first build at this outline
+repair_design -slew_margin 10
+
 # Repair hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
