@@ -139,3 +139,141 @@ document and the models in the protocol models document.
      - The spine is held in reset one edge past the slices, whatever the
        length of the reset pulse.
      - Run ``reset``, pipeline model
+
+Review of the layout
+--------------------
+
+The layout of runs ``slice-route-10`` and ``top-route-8`` was reviewed
+against the specification's outline and margins. Each finding below is
+closed by the run or check in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The slice ran at 35.6% of its core less the SRAMs and halos, while
+       the floorplan check measured 53.9% over the core outside the whole
+       macro block, channel and passages included.
+     - Serious
+     - The check measures the specification's definition and fails on that
+       slice. The slice is sized by it at 54%, 88.938 um wide.
+     - ``make slice-check`` and its fault test, runs ``slice-route-11`` and
+       ``slice-route-12``
+   * - C2
+     - The strip's spine density, end margins and channel widths were stock
+       values.
+     - Moderate
+     - Channels hold a halo on each side and rows for one strap of each net
+       (7.776 um at most), and the outer halos reach the die's ends.
+     - ``make top-check`` prints the ratio, 4.47 in run ``top-route-9``
+   * - C3
+     - The top's setup fell by some 200 ps at the clock tree, at clock-gate
+       enables, and closed only by the ECO.
+     - Serious
+     - Clock gates stand at their registers' centre, and placement repairs
+       their enables against an early-clock estimate.
+     - Run ``top-route-9``: routed +28.7 ps, the ECO changes no cell
+   * - C4
+     - Hold repair put about 9,500 buffers into the top, 6,938 of them on
+       scan paths.
+     - Moderate
+     - The chains are reordered by clock leaf once the tree is built.
+     - Run ``top-route-9``: 3,473 buffers, 1,181 on scan paths
+   * - C5
+     - The slice's worst setup path ran from ``scan_in`` through eight hold
+       buffers.
+     - Minor
+     - The hold buffers are kept and a lockup latch judged against them
+       (see the slice floorplan, section Port budgets). The path has 34.6 ps
+       of slack at the new outline.
+     - Run ``slice-route-12``
+   * - C6
+     - The flat margins of 6.0 ps setup and 2.2 ps hold were thin.
+     - Moderate
+     - No change of its own: the outline, gate placement and reordering
+       together.
+     - ``make top-flat-check``, run ``top-route-9``
+
+Review of the changed plan
+--------------------------
+
+The slice's new macro arrangement and the reordering of the scan chains
+after the clock tree were reviewed as the plan was, by one pass given only
+the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the passages left mostly to wires, the channel and port logic
+       run far above 54% and may not route.
+     - Serious
+     - The rows outside the columns start at 66.5% and the passages take
+       cells up to 30%. Detailed routing must close.
+     - Run ``slice-route-12``: no gcell edge short, no router violation,
+       sign-off drc and routing
+   * - L2
+     - The channel's traffic to the port logic, write data, address, read
+       data and key fields, passes only through the passages.
+     - Serious
+     - The read select of the first data column and the key SRAM's cells
+       stand in the channel, and global routing is judged there.
+     - Run ``slice-route-11`` (attempt a3c), run ``slice-route-12``
+   * - L3
+     - The SRAM paths across the columns have no timing budget of their own.
+     - Moderate
+     - Sign-off times every path at three corners with the routed
+       parasitics. Paths through an SRAM are estimates (typical view).
+     - Sign-off slack of run ``slice-route-12``
+   * - L4
+     - The channel holds 44% of the cells between two macros and may drop
+       too much.
+     - Minor
+     - Each net has an M5 strap every 8.64 um, so the channel holds one of
+       each.
+     - Sign-off ir of run ``slice-route-12``
+   * - L5
+     - The plan's sizes still named the earlier outline.
+     - Minor
+     - The plan gives the new outline with its runs.
+     - The plan, section Measured sizes
+   * - L6
+     - The hold budget at the slice's scan inputs must cover every source
+       that drives them, and the crossing from a slice into the spine needs
+       hold repair in the spine.
+     - Moderate
+     - The budgets are stated in the slice floorplan, and the top repairs
+       hold in the shift mode.
+     - ``make top-flat-check`` in both modes at both corners
+   * - L7
+     - Reordering can change the flop beside a scan port, whose latency the
+       port's hold repair assumed.
+     - Moderate
+     - Setup and hold are repaired after the reordering, in both modes.
+     - Sign-off slack of runs ``slice-route-12`` and ``top-route-9``
+   * - L8
+     - The chain order changes after the checks that read it, and an
+       end-to-end shift passes even with a wrong order map.
+     - Moderate
+     - The chains of each final database are traced into
+       ``scan_chains_final.txt``, which the shift simulation and the hand-off
+       use. The shift checks lengths and polarity, not each flop's place.
+     - ``make slice-scan top-scan``; a per-flop check is not built
+   * - L9
+     - Reordered scan wires can load functional outputs.
+     - Minor
+     - A hop across leaves is priced as 4 um of wire, so no long hop is
+       chosen, and setup is repaired after the reordering.
+     - Runs ``slice-route-12`` and ``top-route-9``

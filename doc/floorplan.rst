@@ -30,51 +30,41 @@ Outline
 
 The core height is fixed, and the width follows from the synthesized cell
 area at the starting utilization of 54%. Utilization is the standard-cell
-area over the core area left free by the macro block.
+area over the core less the SRAMs and their 2 um halos, the specification's
+definition, so the channels and passages between the macros count as free
+core.
 
 The strip between the link layer and the atomic unit is about 110 um high
 (see the plan, section Floorplan). The slice core is 360 rows of 0.27 um,
-97.2 um, with a margin of 1.08 um to the die on every side. An SRAM column is
-84 um high and 88 um with its halos, which leaves a passage of 4.6 um above
-and below the columns.
+97.2 um, with a margin of 1.08 um to the die on every side. A key SRAM is
+16.72 by 84 um and a data SRAM 16.72 by 42 um, so a column of two data SRAMs
+is 84.48 um high and 88.48 um with its halos. The SRAMs with their halos take
+5,490.0 um2. In run ``slice-route-12`` the floorplan measures 1,590.2 um2 of
+standard cells, and the core width is
+
+    (5,490.0 + 1,590.2 / 0.54) / 97.2 = 86.77 um
+
+rounded up to a whole site, 86.778 um.
+
+==========================  =====================
+Figure (run slice-route-12) Value
+==========================  =====================
+Die                         88.938 x 99.360 um,
+                            8,836.9 um2
+Core                        86.778 x 97.200 um
+SRAMs and halos             5,490.0 um2
+Synthesized cell area       1,590.2 um2
+Starting utilization        54.0%
+Rows outside the columns    66.5% full at the start
+==========================  =====================
 
 The SRAMs cover M1 to M4, and M5 runs upright, so no wire crosses a column
-from west to east. Only the passages carry wires from the data channel to
-the port side, about 670 tracks in all. The three columns with their 2 um
-halos and the data channel of 10 um between the data columns therefore form
-one macro block at the west end of the core, 3 x 20.72 + 10 = 72.16 um wide
-and the full core height, under a soft placement blockage. No cell is
-placed there except the SRAMs' clock buffers and repair buffers at their
-pins, and its rows and rails stay. In run ``slice-route-1`` the placer had
-filled the channel and passages with 8,800 cells, and 3,083 nets had to
-cross the key column.
-
-The block takes 72.16 x 97.2 = 7,014.0 um2. In run ``slice-route-3`` the
-floorplan measures 1,590.2 um2 of standard cells, and the core width is
-
-    (7,014.0 + 1,590.2 / 0.54) / 97.2 = 102.46 um
-
-rounded up to a whole site, 102.492 um. The starting utilization is
-1,590.2 / (102.492 x 97.2 - 7,014.0) = 53.9%.
-
-==========================  =====================
-Figure (run slice-route-3)  Value
-==========================  =====================
-Die                         104.652 x 99.360 um
-Core                        102.492 x 97.200 um
-Macro block                 72.16 x 97.2 um, 7,014.0 um2
-Free core                   2,948.2 um2
-Synthesized cell area       1,590.2 um2
-Starting utilization        53.9%
-==========================  =====================
-
-The plan sized the slice for about 22,000 cells, 100 by 100 um. The RTL
-synthesizes to far fewer cells, and the response buffer cannot close the gap.
-Its depth is set to 20, the largest that the specification allows, and the
-slice still holds 9,396 cells, so it is about 105 um wide. The plan gives the
-trial synthesis at other depths (see the plan, section Measured sizes). The
-floorplan script computes the width from the netlist, so a change of depth
-moves the outline with it.
+from west to east. Only the passages of 4.4 um above and below the columns
+carry wires between the two sides of a column. The floorplan therefore keeps
+apart the logic that talks across a column little, and leaves the passages
+mostly to wires. Three floorplans at this outline were judged at global
+routing, and the first one that routed is the one described here (run
+``slice-route-11``).
 
 Macros
 ~~~~~~
@@ -83,45 +73,57 @@ The SRAM pins all lie on M4 at the macro's left edge, and the macros cover M1
 to M4, so they are never rotated by 90 degrees (R0 or MY only). From west to
 east the columns are:
 
-=============  ====================  ===========  ======================
+=============  ====================  ===========  ==========================
 Column         Instances             Orientation  Pins face
-=============  ====================  ===========  ======================
-West           data SRAMs 0 and 1    MY           the data channel
-Middle         data SRAMs 2 and 3    R0           the data channel
-Key            key SRAM              MY           the logic at the port
-                                                  edge
-=============  ====================  ===========  ======================
+=============  ====================  ===========  ==========================
+West           data SRAMs 0 and 1    MY           the logic channel
+Key            key SRAM              R0           the logic channel
+East           data SRAMs 2 and 3    MY           the port logic
+=============  ====================  ===========  ==========================
 
-The key SRAM stands nearest the logic, because the compare, the insert's
-merge from read data back to write data, and the valid flops all work on its
-pins within one cycle. The middle and key columns stand back to back, so no
-pin edge faces the back of another macro. The two data columns face each
-other across a data channel of 10 um between their halos (21.852 to
-31.858 um from the west die edge in run ``slice-place-3``). Each data SRAM
-has 139 signal pins. The write data and address are shared by all four, and
-the read data of the four ways is selected down to one word, so about 150
-wires leave the channel through the passages above and below the columns.
-The channel holds about 270 M3 and 200 M5 tracks for the 256 read-data wires
-that run along it. In run ``slice-route-3`` global routing found no gcell
-edge short of tracks there.
+The key SRAM and the first data column face each other across a logic
+channel, and the key and east columns stand back to back, so no pin edge
+faces the back of another macro. The channel holds the valid table and the
+cells at the key SRAM's pins. The floorplan finds the valid table by
+connectivity: its flops, the logic that only they and the set addresses
+feed (the read select) and the logic that feeds only them (the write
+decode). In run ``slice-route-12`` that is 5,127 cells of 694.8 um2, 44% of
+the slice's cells, with about 40 nets to the rest of the slice. With the
+cells at the key SRAM's pins it takes 742.2 um2, so at the rows' starting
+utilization of 66.5% the channel is
+
+    742.2 / 0.665 / 97.2 = 11.49 um
+
+wide (from 21.852 to 33.370 um). The valid table is held there by a region
+between the passages during global placement and released for detailed
+placement, so that the clock tree's and the repairs' buffers can join it. In
+a first build with the region kept, the tree's buffers stood outside the
+channel and 404 register clock pins had slews over 60 ps.
 
 Each column starts on a site, and its bottom edge on a multiple of 0.048 um,
 so the macros' M4 pins lie on the M4 tracks. The upper data SRAM of a column
 stands 0.48 um above the lower one, because a wire to the lowest pin of the
 upper macro breaks M4 spacing to the lower macro's obstruction where the two
-abut (run ``slice-route-2``). Every macro has a halo of 2 um,
-inside which no row is made.
+abut (run ``slice-route-2``). Every macro has a halo of 2 um, inside which no
+row is made.
 
-Port edge
-~~~~~~~~~
+Passages and port logic
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A region along the east edge holds the port registers and the response
-buffer. Its width gives their cell area at the starting utilization. In run
-``slice-route-3`` these are 2,189 cells of 638 um2, in a strip of 1,181 um2.
-The port registers are found from the netlist, as the flops that each port
-reaches through at most two buffers or inverters. The placer closes a region
-to every other cell, so the rest of the logic lies between the strip and the
-macro block.
+The passages above and below the columns span the whole macro block, from
+the west edge to the east column's halo. Global placement fills them to at
+most 30% (a partial placement blockage), so that the nets between the
+channel and the port logic keep their tracks. With no such blockage the
+placer filled them, and global routing was 15 gcell edges short there
+(attempt a3b of run ``slice-route-11``). Detailed placement turns the
+blockages soft, because it would treat a partial blockage as a hard one over
+the tap cells in its rows.
+
+The port registers, the response buffer and the rest of the logic lie east
+of the east column, where placement is free. A region along the port edge,
+as in run ``slice-route-10``, crowded the routing along its west boundary in
+every attempt of run ``slice-route-11`` and was dropped. Global placement is
+routability-driven.
 
 Pins
 ~~~~
@@ -149,13 +151,16 @@ Power grid
 ~~~~~~~~~~
 
 Rails on M1 and M2 follow the rows. VDD and VSS straps on M5, 0.12 um wide,
-alternate every 5.424 um (226 M5 tracks, 10.848 um, for each net), run over
-the SRAMs and join their M4 supply pins by M4 to M5 vias. The M5 straps are
-the slice's supply pins. Signals route on M2 to M5. The pattern is placed so
-that a VDD strap lies 0.6 um inside the cell rows at the macro block's edge,
-because a strap over the key SRAM's halo feeds no rail (run
-``slice-route-4``). Straps every 5.4 um for each net left global routing 283
-gcell edges short (run ``slice-route-5``).
+alternate every 4.32 um (180 M5 tracks, 8.64 um, for each net), run over the
+SRAMs and join their M4 supply pins by M4 to M5 vias. The M5 straps are the
+slice's supply pins. Signals route on M2 to M5. The pattern is placed so that
+a VDD strap lies 0.6 um inside the cell rows at the macro block's east edge,
+because a strap over a halo feeds no rail (run ``slice-route-4``). At the
+earlier pitch of 10.848 um for each net the 11.5 um logic channel held a VSS
+strap in its middle and a VDD strap at its east end only, and a clock buffer
+at its west end dropped 1.82% of VDD. At 8.64 um no cell of the channel is
+more than 4.3 um of rail from a strap of either net. Straps every 5.4 um for
+each net left global routing 283 gcell edges short (run ``slice-route-5``).
 
 Every stage joins the supply pins of the cells that it added or swapped,
 such as scan flops and repair buffers, to VDD and VSS before it saves the
@@ -167,8 +172,9 @@ slice, VSS at 2.7 um and VDD at 8.1 um above the slice's bottom edge and
 every 10.8 um from there, and its via stacks land at those crossings.
 ``make slice-sources`` finds them from the final DEF and writes them to
 ``signoff/eot_slice_sources.toml``, where the sign-off drop check feeds the
-slice. The static drop that the slice may add is 1% of the supply, 7 mV at
-the 0.7 V at which the check judges it.
+slice (10 straps and 90 feed points for each net in run ``slice-route-12``).
+The static drop that the slice may add is 1% of the supply, 7 mV at the
+0.7 V at which the check judges it.
 
 Clock tree
 ~~~~~~~~~~
@@ -178,30 +184,35 @@ on the slew at register clock pins, with the clock wires estimated on M5
 (19 ohm per um), not at the platform's average of the lower layers. The SRAM
 clock pins are held off the tree, because the tree builder would drive all
 five from one leaf at the edge of the rows, with about 270 ps of slew at the
-data SRAMs' pins 50 um away. Each SRAM clock pin is driven instead from the
-clock root by a BUFx12f of its own. The key SRAM's stands at the edge of the
-cell rows, and the data SRAMs' midway across the data channel, within 4 um
-of a strap of each supply net, because at the channel's edge the buffer was
-the slice's worst point of supply drop (run ``slice-route-5``). The SRAMs
-are then clocked ahead of the registers by about the depth of the register
-tree, which reads from them gain and writes into them pay.
+far SRAMs' pins. Each SRAM clock pin is driven instead from the clock root by
+a BUFx12f of its own, which stands in the logic that the macro's pin edge
+faces, midway between the VDD and the VSS strap nearest the pin. Beside the
+halo, with one net's strap 10 um away, such a buffer was the slice's worst
+point of supply drop (2.34% of VDD in a first build at this outline). The
+SRAMs are then clocked ahead of the registers by about the depth of the
+register tree, which reads from them gain and writes into them pay.
 
-The constraints are read again once the tree is built, so that the port
-budgets count from the tree's mean arrival. Setup and hold are then repaired
-with the slow and fast corners loaded together, with 10 ps of setup and
-15 ps of hold in hand, and hold once more from the shift constraints, which
-leave ``scan_en`` free. Global routing repairs both again on the routed
-wires.
+Once the tree is built, the scan chains are reordered so that consecutive
+flops share a clock leaf where that costs little wire (see Scan), and the
+constraints are read again, so that the port budgets count from the tree's
+mean arrival. Setup and hold are then repaired with the slow and fast
+corners loaded together, with 10 ps of setup and 15 ps of hold in hand. The
+shift constraints, which leave ``scan_en`` free, are then read for a repair
+of the scan enable's slew and of hold. The functional constraints hold
+``scan_en`` constant, so no earlier repair sees the enable's slew, and in a
+first build at this outline the tree had moved the response buffer's clock
+gates so far that their SE pins had 423 ps of slew. Global routing repairs
+setup and hold again on the routed wires.
 
 ==========================  ============================
-Figure (run slice-route-6)  Value
+Figure (run slice-route-12) Value
 ==========================  ============================
-Register clock latency      235.4 to 248.9 ps (slow)
-Skew at the tree            13.5 ps
-Hold buffers                1,671 at the tree, 2 in
-                            shift, 260 at global routing
-Sign-off clock skew         25.7 ps
-Sign-off clock slew         57.3 ps (typical)
+Register clock latency      297.4 to 309.3 ps (slow)
+Skew at the tree            11.9 ps
+Hold buffers                899 at the tree, 176 in
+                            shift, 454 at global routing
+Sign-off clock skew         16.9 ps
+Sign-off clock slew         39.8 ps (typical)
 ==========================  ============================
 
 Port budgets
@@ -267,10 +278,23 @@ repeaters) and 535 ps outside ``u_slice_w1/scan_in``, and as little as
 -9.9 ps and -2.0 ps at the fast corner, where the top's clock reaches the
 next register before the slice's mean arrival. The budgets cover those with
 40 ps or more to spare and leave the slice 370 ps on the way in and 220 ps
-on the way out. The hold budget of 20 ps is taken inside the slice by one or
-two buffers. A first try with 50 ps of hold and 700 ps on the way in strung
-nine hold buffers onto ``scan_in[0]`` and missed setup by 65 ps at global
-routing (run ``slice-route-8``). In the shift mode ``scan_en`` reaches all
+on the way out. In the functional mode the scan inputs hold against an
+arrival 40 ps ahead of the slice's mean clock, because the top's ``scan_in``
+ports drive ``u_slice_w1`` straight (run ``slice-route-10``), and the scan
+outputs against 20 ps. The hold budget is taken inside the slice by five to
+nine buffers on each scan input (run ``slice-route-12``). A first try with
+50 ps of hold and 700 ps on the way in missed setup by 65 ps at global routing
+(run ``slice-route-8``).
+
+A chain that passes from one partition to another often gets a lockup latch
+at the receiving end instead, which holds the data through the high phase of
+the clock and makes the hold budget moot. The buffers are kept here. They
+take 28 cells of about 3 um2 in all, and at this outline the ``scan_in``
+path has 34.6 ps of setup slack and is no longer the slice's worst. A latch
+would need the slice's clock at every chain head, add a level-sensitive
+element that the functional timing, the scan shift simulation and the chain
+reports must handle, and leave the crossings into the spine, which the top
+repairs, as they are. In the shift mode ``scan_en`` reaches all
 four slices from one port, and flat timing measured -55.7 ps at its pins, so
 its hold budget is 75 ps. Every input is driven by a BUFx4 (LVT), the
 repeater nearest the pin, and every output drives 5 fF, about 20 um of M6
@@ -294,7 +318,13 @@ Scan
 ~~~~
 
 The flops are swapped for scan flops (SDFH) after the floorplan, and four
-chains are stitched by location after global placement. The flops are split
+chains are stitched by location after global placement. Once the clock tree
+is built, each chain is reordered so that consecutive flops share a clock
+leaf, by a nearest-neighbour walk that charges a change of leaf as 4 um of
+wire. A hop across leaves needs about one BUFx2 hold buffer, whose input
+loads the flop's output like 3.3 um of wire, so a longer hop within a leaf
+costs more than the buffer. Hold buffers on SI pins fell from 1,216 to 111
+in a trial on the slice of run ``slice-route-10``. The flops are split
 into four bands of equal count from south to north, one band a chain, and
 each band is ordered as a snake over four lanes that starts and ends at the
 east edge. Each scan input is buffered at its pin. ASAP7's SDFH has only an
@@ -303,7 +333,9 @@ inverter, which makes ``scan_out`` equal to ``scan_in`` delayed by the chain
 length. The chain order is written to ``build/eot_slice/reports/
 scan_chains.txt`` for the scan shift simulation, one chain a block, with its
 length and whether it ends in an inverter. In run ``slice-place-3`` the
-3,312 flops form four chains of 828, so no chain ends in an inverter.
+3,312 flops form four chains of 828, so no chain ends in an inverter. The
+chains of the final database, in their reordered order, are traced into
+``scan_chains_final.txt`` beside it, which the scan shift simulation reads.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~
@@ -334,15 +366,17 @@ The slice of run ``slice-place-3`` passes it.
 
 ``make slice-check`` holds the placed slice and the flow's settings to the
 targets below, prints each figure, and fails on any miss or on an input that
-it cannot read. The slice of run ``slice-place-3`` passes all 12 of its
-checks. ``tests/flow/test_check_slice.py`` shows it failing on a macro
-turned by 90 degrees, on settings that route above M5 and on a chain that
-leaves out a flop, and on a pin moved off its track.
+it cannot read. ``tests/flow/test_check_slice.py`` shows it failing on a macro
+turned by 90 degrees, on settings that route above M5 or ask for 40%
+utilization, on a chain that leaves out a flop, and on a pin moved off its
+track. On the slice of run ``slice-route-10`` it fails the utilization at
+35.6%. The slice of run ``slice-route-12`` passes all 12 checks at 54.0%.
 
 =======================  ==================================================
 Check                    Target
 =======================  ==================================================
-Starting utilization     54% within 1 point, from the floorplan's DEF
+Starting utilization     54% within 1 point of the core less the SRAMs and
+                         their halos, from the floorplan's DEF
 Keep-outs                a halo of at least 2 um on every macro, and no
                          standard cell inside one
 Pin sides                every signal port on the east edge, with its pin

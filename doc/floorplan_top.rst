@@ -36,8 +36,8 @@ strip is then 571.482 by 108.0 um, with the spine 94.986 um wide from
 Outline
 -------
 
-The slice's outline is read from its abstract, 104.652 by 99.360 um in run
-``slice-route-10``. Each slice's bottom edge stands 4.32 um above the die's,
+The slice's outline is read from its abstract, 88.938 by 99.360 um in run
+``slice-route-12``. Each slice's bottom edge stands 4.32 um above the die's,
 the first multiple of 2.16 um (16 rows, and a whole number of M4 tracks) that
 leaves about 5 um for the port cells along the north and south edges. The die
 is then 99.36 + 2 x 4.32 = 108.0 um high, 400 rows. The core is inset by
@@ -45,47 +45,60 @@ is then 99.36 + 2 x 4.32 = 108.0 um high, 400 rows. The core is inset by
 pins.
 
 The spine spans the core's height, 106.92 um, and its width holds the
-synthesized cells at a starting utilization of 65%. In run ``top-route-8``
-synthesis gives 39,402 standard cells besides the four slices, 9,764 of them
-registers, and the floorplan measures their area as 5,900.1 um2. The scan
-swap adds 711.8 um2, so the spine is
+synthesized cells at a starting utilization of 65%. In run ``top-route-9``
+the floorplan measures the spine's cells as 5,904.1 um2, 9,764 of them
+registers, and the scan swap adds 711.8 um2, so the spine is
 
-    (5,900.1 + 711.8) / 0.65 / 106.92 = 95.14 um
+    (5,904.1 + 711.8) / 0.65 / 106.92 = 95.20 um
 
-rounded up to a whole site, 95.148 um. The slices and the spine are then laid
-from west to east with 5 um at each end and channels of 12 um. The west end
-is rounded up to 0.432 um (a whole site and a whole number of M5 tracks),
-and every later slice origin is rounded down to it and the spine's west edge
-to a site, so that no channel is wider than 12 um.
+rounded up to a whole site, 95.202 um. After placement, repair and the
+clock tree the spine region is 67.0% full (run ``top-route-9``), which
+leaves the repairs after the tree their room. A spine at 70% would save
+about 7 um.
+
+A channel between two partitions holds a slice halo of 0.864 um on each
+side and rows between them. The rows hold the outer slices' repeaters, one
+BUFx6f (0.54 um wide) for each of 239 signals, which fit in one column of the
+channel's 368 rows, and hold buffers at the slices' inputs. Their width is
+set by the supply: the top's M5 grid has a VDD and a VSS strap every 5.4 um,
+and rows that hold no strap of a net are not fed, so the rows are 5.4 um
+wide plus a strap. A channel is therefore at most
+
+    2 x 0.864 + 5.4 + 0.12 = 7.25 um, set as 7.776 um
+
+because the slice origins are rounded down to 0.432 um (a whole site and a
+whole number of M5 tracks), which takes up to 0.432 um off a channel. The
+spine's west edge is rounded to a site. Nothing needs to stand beyond the
+outer slices, so their halos reach the die's west and east ends.
 
 ==============  ============  ============  ===========
 Part            West edge     East edge     Orientation
                 (um)          (um)
 ==============  ============  ============  ===========
-``u_slice_w1``  5.184         109.836       R0
-channel         109.836       121.824       (11.988)
-``u_slice_w0``  121.824       226.476       R0
-channel         226.476       238.464       (11.988)
-spine           238.464       333.612
-channel         333.612       345.600       (11.988)
-``u_slice_e0``  345.600       450.252       MY
-channel         450.252       462.240       (11.988)
-``u_slice_e1``  462.240       566.892       MY
+``u_slice_w1``  0.864         89.802        R0
+channel         89.802        97.200        (7.398)
+``u_slice_w0``  97.200        186.138       R0
+channel         186.138       193.914       (7.776)
+spine           193.914       289.116
+channel         289.116       296.784       (7.668)
+``u_slice_e0``  296.784       385.722       MY
+channel         385.722       393.120       (7.398)
+``u_slice_e1``  393.120       482.058       MY
 ==============  ============  ============  ===========
 
-The die is 571.914 by 108.0 um, a ratio of 5.30 against the plan's strip of
-about 4.5. The centre of an outer slice lies 228.5 um from the centre of the
+The die is 482.922 by 108.0 um, 52,155.6 um2 and a ratio of 4.47, within
+the specification's goal of 52,488 um2 (a ratio of 4.5). ``make top-check``
+prints it. The centre of an outer slice lies 192.0 um from the centre of the
 spine.
 
 The plan's strip of 498 by 110 um assumed slices of 100 um and a spine of
 40 um holding about 16,000 cells. The spine came out at 95 um, because its
 RTL synthesizes to about 39,400 cells, 2.5 times the plan's count, most of
 them in the tracker, the request FIFO and the queues (see the plan, section
-Measured sizes). The slice came out at 104.7 um once no cells were placed beside its SRAM
-block, so that global routing of the slice closes (runs ``slice-route-1`` and
-``slice-route-2``). The floorplan script computes the spine's width from the
-netlist, so the outline follows the RTL. The ratio stays open in
-``signoff/pending`` under ``strip_ratio``.
+Measured sizes). The slices came out smaller, at 88.9 um, and the channels
+at 7.4 to 7.8 um against the plan's 12 um. In run ``top-route-8`` the strip
+was 571.914 um long, with slices of 104.652 um, channels of 12 um and 5 um
+at each end.
 
 Spine region and channels
 -------------------------
@@ -94,8 +107,8 @@ The spine region is an inclusive region over the spine's column, from the
 core's south edge to its north edge. After the scan swap every synthesized
 cell is put in it, so placement keeps the spine's logic there, while port
 buffers and repair buffers may go where they serve. In run ``top-place-3``
-the region is 69.8% full after placement, with taps, scan flops and repair
-buffers.
+the region was 69.8% full after placement, with taps, scan flops and repair
+buffers, and 67.0% in run ``top-route-9``.
 
 Every slice has a halo of 0.864 um, inside which no row is made. The rows in
 the channels hold taps and the repeaters of the outer slices. Each of the 239
@@ -191,10 +204,11 @@ straps repeat every 18 um, the two nets 9 um apart. Every other row is
 shifted 9 um east onto the other net's straps and swaps the nets, so that
 each rail has a bump in every column of each pair of rows. The rows start at
 the first strap whose 16 um pad fits inside the die (x = 13.5 um) and run
-out to the last one (x = 562.5 um). ``make top-bumps`` writes their feed
+out to the last one (x = 472.5 um). ``make top-bumps`` writes their feed
 points from the placed design to ``signoff/eot_top_bumps.toml``, which the
 sign-off configuration includes, at three points 6 um apart along the strap
-under each pad: 42 bumps of each rail on the die of 571.914 um.
+under each pad: 34 VDD and 36 VSS bumps on the die of 482.922 um (run
+``top-route-9``).
 
 The bump plan was changed three times on the flat drop analysis (section
 Flat drop). Two rows a quarter of the height from each edge, one rail to a
@@ -208,7 +222,8 @@ The top's share of the drop limit is 2% per rail. The layout flow sets no
 resistance on M8 and M9. On the final top of run ``top-route-8`` with the
 four rows of bumps, the sign-off command reads 7.11% on VDD and 8.09% on VSS,
 at the slices' centres, where that analysis draws each slice's whole current
-at one point. The flat analysis of section Flat drop feeds each slice where
+at one point. Version 1.6d of the command reads the same on that layout.
+SIGNOFF_TOP_IR The flat analysis of section Flat drop feeds each slice where
 the via stacks land, and stands in for it.
 
 Constraints
@@ -397,22 +412,89 @@ and setup and hold are then repaired at the slow and fast corners in the
 functional mode. The shift mode's hold is repaired in a stage of its own,
 with ``scan_en`` free.
 
-At the slow corner of run ``top-route-5`` the spine's registers are clocked
-at 559.8 ps on average after repair. The slices' registers are taken as
+Once the tree is built, the scan chains are reordered so that consecutive
+flops share a clock leaf where that costs little wire, before any hold
+repair (see the slice floorplan, section Scan). In run ``top-route-8`` hold
+repair put 9,540 buffers into the top, 6,938 of them on scan paths, because
+chains stitched by place alone stepped from leaf to leaf at every second
+flop, with skew between leaves beyond the 38 ps that a direct hop has at the
+fast corner against 25 ps of hold uncertainty and margin. By endpoint group
+(``flow`` script of run ``top-route-9``, each buffer counted by where its
+chain of buffers ends):
+
+========================================  ===============  ===============
+Endpoint group                            ``top-route-8``  ``top-route-9``
+========================================  ===============  ===============
+Scan paths (SI pins)                      6,938            1,181
+Port registers (from an ``n_``/``s_``     797              865
+input)
+Spine registers fed from a slice output   781              611
+Slice inputs                              102              147
+Spine-internal                            805              658
+Mixed                                     117              11
+Total                                     9,540            3,473
+========================================  ===============  ===============
+
+The port registers' buffers follow from the constraints: an input's minimum
+delay is 0 ps from the mean clock arrival, and the port register needs 25 ps
+of hold with the margin. The buffers on paths from the slices follow from
+the slices' registers being clocked 17 to 40 ps after the spine's (below).
+
+Clock gates
+~~~~~~~~~~~
+
+In run ``top-route-8`` setup fell from +51.6 ps at placement to -155.9 ps
+after the tree, and closed only in the ECO stage. The worst paths ended at
+clock-gate enables, such as ``u_slice_e1/rsp_valid`` through two channel
+repeaters to the enable of a landing entry's gate. The spine's registers
+were clocked at 502 ps on average and those gates at 338 ps, because the
+tree put two or three buffer levels below each gate, and placement, which
+times ideal clocks, never saw it. Placement had also pulled each gate toward
+its enable logic, 25.6 um on average and up to 60 um from its registers.
+
+After global placement each gate is now placed at the centre of its
+registers, and detailed placement holds it there and repairs setup against
+an early clock on the gate's pin: 37, 88, 131 or 185 ps for 0 to 3 levels
+below it, the levels measured in run ``top-route-8``, with the count of
+levels taken from the gate's register count (up to 8, 24, 240 or more). The
+estimate is removed once the repair is done, and no constraint file holds
+it. Over five placement seeds (runs of stages 6 to 9 on the floorplan of run
+``top-route-8``) this took the slow setup after global routing from -50.2 ps
+to -37.7 ps on average, and its TNS from -1,230 to -308 ps, without scan
+reordering; the seed-to-seed spread is 20 to 40 ps. Gate placement alone, or
+the estimate alone, did not help. Most gates still have two levels below
+them, because the tree clusters their registers by 8 to 34 within 20 to
+30 um. The tree builder's option to copy clock gates per cluster made no
+copy on any of the five seeds, so the gates are not cloned.
+
+===========================  ================  ================
+Stage, slow corner           ``top-route-8``   ``top-route-9``
+===========================  ================  ================
+Placement, repaired          +51.6 ps          +23.0 ps (with
+                                               the estimate)
+Clock tree, repaired         -155.9 ps,        -92.2 ps,
+                             TNS -4,595.5 ps   TNS -2,681.6 ps
+Global route, repaired       -60.7 ps,         -13.3 ps,
+                             TNS -3,844.9 ps   TNS -55.2 ps
+Routed                       -30.6 ps          +28.7 ps
+ECO                          +6.0 ps, 293      +28.7 ps, no cell
+                             cells changed     changed
+===========================  ================  ================
+
+At the slow corner of run ``top-route-9`` the spine's registers are clocked
+at 616.8 ps on average after repair. The slices' registers are taken as
 clocked at the clock pin's arrival plus the view's insertion delay:
 
 ==============  ==============  ==============  ===============
 Slice           Clock pin (ps)  Registers (ps)  After the spine
 ==============  ==============  ==============  ===============
-``u_slice_w1``  285.0           555.7           -4.1 ps
-``u_slice_w0``  256.5           527.1           -32.7 ps
-``u_slice_e0``  259.9           530.5           -29.3 ps
-``u_slice_e1``  271.3           541.9           -17.9 ps
+``u_slice_w1``  355.2           656.7           +39.9 ps
+``u_slice_w0``  341.7           643.2           +26.4 ps
+``u_slice_e0``  356.0           657.4           +40.6 ps
+``u_slice_e1``  334.5           635.9           +19.1 ps
 ==============  ==============  ==============  ===============
 
-These figures rest on wires estimated from the placement. With the
-extracted wires of both levels, the mean clock arrival at each slice's 3,312
-registers is 492.7 to 503.1 ps (flat timing, slow corner).
+These figures rest on wires estimated from the placement.
 
 Routing and fill
 ----------------
@@ -422,8 +504,9 @@ crosses a slice runs over it on M6 and M7, among them the 482 nets between
 the outer slices' repeaters. Crosstalk repair is turned off, because no
 limit asks for it and it put 15,042 buffers on the nets into and over the
 slices in run ``top-route-2``. Global routing ends without overflow after
-extra passes, with its tightest area in the spine at 118% of what detailed
-routing can fill (run ``top-route-8``). Setup and hold are repaired once
+extra passes, with its tightest area at the spine's west edge at 115% of
+what detailed routing can fill (run ``top-route-9``; 118% in run
+``top-route-8``). Setup and hold are repaired once
 more on the routed wires. ASAP7's technology LEF states no antenna rules, so
 the antenna checks after global and detailed routing find nothing and no
 diode is placed. Detailed routing ends with no violation.
@@ -437,7 +520,8 @@ cells or changes their threshold on failing paths alone
 wires of every net on a changed or moved cell and routes them again. In run
 ``top-route-8`` it changed 293 cells and routed 892 nets again, with no
 violation, and took the functional mode's slow-corner slack from -30.6 ps
-to +6.0 ps. The rows are then filled with plain fillers.
+to +6.0 ps. In run ``top-route-9`` the routed top meets setup by 28.7 ps and
+the ECO changes no cell. The rows are then filled with plain fillers.
 
 The final database is extracted once, and the one SPEF is read at both
 corners, because the kit has one set of extraction rules. The GDS merges
@@ -477,26 +561,31 @@ the clock's uncertainty stays on the slice's side. The SRAMs are derated by
 worst of both corners for every port to
 ``build/eot_top/reports/flat_timing.rst`` and lists every miss.
 
-In run ``top-route-8`` every port of all four instances meets its budgets
+In run ``top-route-9`` every port of all four instances meets its budgets
 in both modes at both corners. The worst margins of the functional mode:
 
 ==============  ===============================  ==============  =========================
 Instance        Worst setup, slow (port)         Setup margin    Worst hold margin,
                                                                  fast (port)
 ==============  ===============================  ==============  =========================
-``u_slice_w1``  ``scan_in[2]``, 586.7 ps         13.3 ps         32.2 ps (``flush``)
-``u_slice_w0``  ``rsp_data[19]``, 374.0 ps       26.0 ps         22.4 ps
-                                                                 (``cmd_result[45]``)
-``u_slice_e0``  ``cmd_set[1]``, 376.8 ps         23.2 ps         30.8 ps
-                                                                 (``cmd_result[46]``)
-``u_slice_e1``  ``cmd_result[37]``, 383.6 ps     16.4 ps         49.5 ps (``cmd_valid``)
+``u_slice_w1``  ``rsp_valid``, 360.1 ps          39.9 ps         27.6 ps
+                                                                 (``cmd_result[32]``)
+``u_slice_w0``  ``rsp_data[51]``, 359.9 ps       40.1 ps         24.4 ps
+                                                                 (``cmd_result[56]``)
+``u_slice_e0``  ``rsp_valid``, 342.1 ps          57.9 ps         22.7 ps
+                                                                 (``cmd_result[23]``)
+``u_slice_e1``  ``rsp_valid``, 364.2 ps          35.8 ps         35.5 ps (``cmd_op[0]``)
 ==============  ===============================  ==============  =========================
 
 ``scan_en`` is untimed in the functional mode, where it is held low, and
-``clk`` is the clock. In the shift mode every margin is 813 ps or more.
-Flat timing of run ``top-route-8`` meets setup by 6.0 ps at the slow corner
-and hold by 2.2 ps at the fast corner in the functional mode, and the shift
-mode by 3,747.4 ps and 2.2 ps. ``make top-flat-check`` passes on it.
+``clk`` is the clock. In the shift mode every setup margin is 841.7 ps or
+more and every hold margin 15.7 ps or more. Flat timing of run
+``top-route-9`` meets setup by 28.2 ps and hold by 11.7 ps at the slow
+corner, and setup by 220.4 ps and hold by 11.9 ps at the fast corner, in the
+functional mode; the shift mode meets setup by 4,317.0 ps (slow) and hold by
+11.7 ps (slow) and 11.9 ps (fast). ``make top-flat-check`` passes on it. In
+run ``top-route-8`` the flat margins were 6.0 ps of setup and 2.2 ps of
+hold.
 
 In run ``top-route-5``, before the scan ports had budgets of their own, the
 18 misses were all on ``scan_in``, ``scan_out`` and ``scan_en``, whose paths

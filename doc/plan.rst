@@ -118,13 +118,16 @@ and ``top-place-3``) each slice was 88.6 by 99.4 um, the spine 95.2 um wide,
 and the strip 507.1 by 108.0 um, a ratio of 4.7.
 
 Routing then needed the SRAM columns, the data channel between them and the
-passages above and below them kept free of cells (run ``slice-route-2``), and
-the slice's starting utilization of 54% is measured over the core outside
-that block. The slice grew to 104.7 by 99.4 um, and the strip to 571.5 by
-108.0 um (run ``top-route-5``), a ratio of 5.3 against the plan's 4.5. The
-ratio stays open: a smaller macro block, or cells allowed back into part of
-the data channel, would bring it down, and either must be judged at global
-routing. The floorplan documents give the layout figures of those runs.
+passages above and below them kept free of cells (run ``slice-route-2``),
+and the slice grew to 104.7 by 99.4 um, with the strip at 571.9 by 108.0 um
+(run ``top-route-8``). That slice ran at 35.6% of its core less the SRAMs and
+their halos. The slice now holds its valid table, about 44% of its cells and
+with some 40 nets to the rest, in a logic channel between the first data
+column and the key SRAM, and leaves the passages mostly to wires (run
+``slice-route-11``, three floorplans judged at global routing). At the
+starting utilization of 54% the slice is 88.9 by 99.4 um (8,836.9 um2, run
+``slice-route-12``), and with channels of 7.4 to 7.8 um and the spine at 65%
+the strip is 482.9 by 108.0 um, a ratio of 4.47 (run ``top-route-9``).
 
 Scan flops, port buffers, the clock trees and timing repair bring the
 routed design close to the requirement's size. After routing (runs
@@ -162,7 +165,10 @@ Placement of the parts
 Every slice has its port edge toward the spine: the west slices are placed R0
 and the east slices MY. Inside a slice the SRAM columns stand on the side away
 from the spine, so that the port registers and response buffer sit on the port
-edge. The outer slices reach the spine over the inner slices on M6 and M7,
+edge. From west to east a slice holds a column of two data SRAMs with its
+pins east, the logic channel with the valid table, the key SRAM with its pins
+west, a column of two data SRAMs with its pins east, and the port logic. The
+outer slices reach the spine over the inner slices on M6 and M7,
 which the partitions leave free, with drivers and receivers in the channels on
 either side of the inner slice. The north and south ports face the middle
 third of their edges and are registered in the spine. The pin orders of both
@@ -198,7 +204,10 @@ Scan
 
 Scan is full. Flops are replaced by scan flops after the floorplan, and four
 chains are stitched by location after a first global placement, at both
-levels. At the top the slices' chains are joined in floorplan order. The SRAMs
+levels. Once the clock tree is built, each chain's flops between its fixed
+points are reordered so that consecutive flops share a clock leaf where that
+costs little wire, which spares the hold buffers that skew between leaves
+would call for. At the top the slices' chains are joined in floorplan order. The SRAMs
 are disabled while ``scan_en`` is high.
 
 Power

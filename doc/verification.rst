@@ -436,16 +436,20 @@ does not.
 Scan shift
 ----------
 
-The layout flow swaps every flop for a scan flop after the floorplan and
-stitches four chains by location after global placement, so the chains exist
-only in the netlists. A scan shift simulation checks every chain of the final
+The layout flow swaps every flop for a scan flop after the floorplan,
+stitches four chains by location after global placement and reorders them
+by clock leaf once the clock tree is built, so the chains exist only in the
+netlists. A scan shift simulation checks every chain of the final
 netlist of each level. Run it with::
 
     make slice-scan
     make top-scan
 
-Both targets run ``tools/run_scan_shift.sh``, which takes the netlist and the
-chain report of the flow by default, and other paths with ``--netlist``,
+Both targets first trace the chains of the final database into
+``scan_chains_final.txt`` (``flow/scan/chains.tcl``), in the format of the
+stitching's report, with one inverter named for each hop that inverts. They
+then run ``tools/run_scan_shift.sh``, which takes the netlist and that chain
+report by default, and other paths with ``--netlist``,
 ``--chains``, ``--slice-netlist`` and ``--slice-chains``. Its output goes to
 ``build/scan/slice`` or ``build/scan/top``, or to the folder given with
 ``--out``.
@@ -484,7 +488,10 @@ The simulation runs without timing, so hold on the chains is left to the
 timing of the shift mode, and it sees only the scan ports. A chain that
 passes its flops in another order than the report lists is not found here,
 as long as the count and the polarity hold. The floorplan and scan checks
-compare the order with the placed design.
+compare the stitching's order with the placed design. The final report is
+traced from the final database itself, so no check compares the reordered
+order with an independent source; a per-flop check of the shift is not
+built.
 
 Results
 ~~~~~~~

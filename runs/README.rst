@@ -75,4 +75,10 @@ Run                 Stage       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    
                     pass                                       115%
 ``top-route-8``     sign-off    15.5       0.0        12.0     0, 118%   0           7,963
                     open
+``slice-route-11``  global      -4.6       -12.7      15.0     9% over   not routed  not
+                    route, a3c                                 115%                  measured
+``slice-route-12``  sign-off    34.8       0.0        12.8     8% over   0           2,104
+                    pass                                       115%
+``top-route-9``     sign-off    TOP_WNS    0.0        TOP_HOLD 0, 115%   0           TOP_AREA
+                    TOP_STATE
 ==================  ==========  =========  =========  =======  ========  ==========  ========

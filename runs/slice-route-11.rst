@@ -38,14 +38,22 @@ region of run ``slice-route-10``.
 .. code-block:: text
 
    a1: die 94.662 x 99.360 um; clock tree repaired: slow wns -2.0 ps
-       13% of the die asks for more than detailed routing can fill, up to 136% near (80.9, 61.6) um,
-       92 gcell edges short
    a2: die 88.938 x 99.360 um; clock tree repaired: slow wns -5.9 ps
-       15% ..., up to 167% near (69.5, 47.9) um, 315 gcell edges short
    a3: die 88.938 x 99.360 um; clock tree repaired: slow wns -17.6 ps
-       18% ..., up to 138% near (77.5, 73.0) um, 112 gcell edges short
 
-Every run stopped at GRT-0116. In all three the congested gcells form a line
+Global routing reported, for each, the share of the die that asks for more
+than 115% of what detailed routing can fill, the peak, and the gcell edges
+left short of tracks:
+
+=======  ==========  ================================  ==================
+Attempt  Over 115%   Peak                              Gcell edges short
+=======  ==========  ================================  ==================
+a1       13%         136% near (80.9, 61.6) um         92
+a2       15%         167% near (69.5, 47.9) um         315
+a3       18%         138% near (77.5, 73.0) um         112
+=======  ==========  ================================  ==================
+
+Every run stopped with global routing congested. In all three the congested gcells form a line
 along the port strip's west boundary (``slice-route-11-a1.png``): the strip
 holds its members at the target density and the rest of the port-side logic
 is packed against it, so every net between the two crosses one column of
@@ -59,12 +67,11 @@ The port strip region was dropped, and global placement made
 routability-driven, since the congestion lay at a region boundary and at pin
 edges.
 
-.. code-block:: text
-
-   a1b: clock tree repaired: slow wns 11.4 ps; no routing warning
-        global route repaired: slow wns 8.2 ps, hold 21.8 ps; fast hold 15.0 ps
-   a3b: clock tree repaired: slow wns 4.8 ps
-        12% ..., up to 147% near (34.2, 94.6) um, 15 gcell edges short
+After repair at the tree, a1b met setup by 11.4 ps and a3b by 4.8 ps. Global
+routing of a1b gave no congestion warning, and its repair left 8.2 ps of
+setup and 21.8 ps of hold (15.0 ps at the fast corner). In a3b 12% of the die
+asked for more than 115%, with a peak of 147% near (34.2, 94.6) um and 15
+gcell edges short.
 
 Attempt a1 routes, but at 9,405.6 um2 it misses the goal by 6%. In a3b the
 last congestion lies in the passages above and below the back-to-back
@@ -77,11 +84,10 @@ Third round
 The passages were given a partial blockage of 30%, so that placement leaves
 them mostly to wires and still counts them as free core.
 
-.. code-block:: text
-
-   a3c: 9% of the die asks for more than detailed routing can fill, up to 138%
-        near (34.2, 93.5) um, 601 tracks over 115% and 0 gcell edges short
-        global route repaired: slow wns -4.6 ps, tns -12.7 ps, hold 15.5 ps; fast hold 15.0 ps
+In a3c 9% of the die asked for more than 115%, with a peak of 138% near
+(34.2, 93.5) um, 757 tracks over 115% and no gcell edge short. The repair
+at global routing left -4.6 ps of setup (TNS -12.7 ps) and 15.5 ps of hold
+(15.0 ps at the fast corner).
 
 ==========  =========  ==========  ============  =========  ===========
 Attempt     Die (um2)  Utilization Over 115%,    Slow WNS   Outcome
