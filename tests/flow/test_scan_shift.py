@@ -202,7 +202,8 @@ def main():
     print("test: a spine flop of top chain 2 bypassed", flush=True)
     top_text = pathlib.Path(args.top_netlist).read_text()
     top_chains = chain_elements(args.top_chains)
-    spine = [name for name in top_chains[2] if not name.startswith(("u_slice_", "scan_"))]
+    inverters = {name.lstrip("\\") for name in re.findall(r"^\s*INV\w*\s+(\S+)\s*\(", top_text, re.M)}
+    spine = [name for name in top_chains[2] if not name.startswith("u_slice_") and name not in inverters]
     folder = case_folder("top_bypassed")
     text = connect_scan_input(top_text, spine[1001], scan_input(top_text, spine[1000]))
     status, lines = run_shift("top", folder, write(folder, "11_final.v", text), args.top_chains,
