@@ -3,31 +3,31 @@ eot_slice,bench_cycles_per_atomic,1.792
 eot_slice,bench_hit_latency_cycles,8
 eot_slice,bench_miss_latency_cycles,8
 eot_slice,bench_slice_off_cycles_per_atomic,3
-eot_slice,cell_area_um2,2105.88
-eot_slice,core_area_um2,9962.22
-eot_slice,die_area_um2,10398.2
+eot_slice,cell_area_um2,2104.19
+eot_slice,core_area_um2,8434.82
+eot_slice,die_area_um2,8836.88
 eot_slice,excepted_endpoints,0
 eot_slice,exceptions,1
-eot_slice,hold_slack_ns,0.012268
+eot_slice,hold_slack_ns,0.012766
 eot_slice,period_ns,1
-eot_slice,power_mw,29.8091
-eot_slice,setup_slack_ns,0.011644
+eot_slice,power_mw,30.1741
+eot_slice,setup_slack_ns,0.034843
 eot_slice,synth_cells,9401
 eot_slice,timed_endpoints,17719
-eot_slice,wire_length_um,135854
+eot_slice,wire_length_um,122871
 eot_top,bench_cycles_per_atomic,1.792
 eot_top,bench_hit_latency_cycles,8
 eot_top,bench_miss_latency_cycles,8
 eot_top,bench_slice_off_cycles_per_atomic,3
-eot_top,cell_area_um2,7963.25
-eot_top,core_area_um2,61149
-eot_top,die_area_um2,61766.7
+eot_top,cell_area_um2,7567.03
+eot_top,core_area_um2,51634
+eot_top,die_area_um2,52155.6
 eot_top,excepted_endpoints,0
 eot_top,exceptions,1
-eot_top,hold_slack_ns,0.011989
+eot_top,hold_slack_ns,0.01208
 eot_top,period_ns,1
-eot_top,power_mw,132.995
-eot_top,setup_slack_ns,0.015545
-eot_top,synth_cells,39398
+eot_top,power_mw,134.34
+eot_top,setup_slack_ns,0.024684
+eot_top,synth_cells,39436
 eot_top,timed_endpoints,50885
-eot_top,wire_length_um,461208
+eot_top,wire_length_um,443051
