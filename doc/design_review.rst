@@ -178,13 +178,13 @@ closed by the run or check in the last column.
      - Serious
      - Clock gates stand at their registers' centre, and placement repairs
        their enables against an early-clock estimate.
-     - Run ``top-route-9``: routed +28.7 ps, the ECO changes no cell
+     - Run ``top-route-9``: routed +25.6 ps, the ECO changes no cell
    * - C4
      - Hold repair put about 9,500 buffers into the top, 6,938 of them on
        scan paths.
      - Moderate
      - The chains are reordered by clock leaf once the tree is built.
-     - Run ``top-route-9``: 3,473 buffers, 1,181 on scan paths
+     - Run ``top-route-9``: 4,280 buffers, 1,172 on scan paths
    * - C5
      - The slice's worst setup path ran from ``scan_in`` through eight hold
        buffers.

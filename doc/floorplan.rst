@@ -46,17 +46,17 @@ standard cells, and the core width is
 
 rounded up to a whole site, 86.778 um.
 
-==========================  =====================
-Figure (run slice-route-12) Value
-==========================  =====================
-Die                         88.938 x 99.360 um,
-                            8,836.9 um2
-Core                        86.778 x 97.200 um
-SRAMs and halos             5,490.0 um2
-Synthesized cell area       1,590.2 um2
-Starting utilization        54.0%
-Rows outside the columns    66.5% full at the start
-==========================  =====================
+===========================  =====================
+Figure (run slice-route-12)  Value
+===========================  =====================
+Die                          88.938 x 99.360 um,
+                             8,836.9 um2
+Core                         86.778 x 97.200 um
+SRAMs and halos              5,490.0 um2
+Synthesized cell area        1,590.2 um2
+Starting utilization         54.0%
+Rows outside the columns     66.5% full at the start
+===========================  =====================
 
 The SRAMs cover M1 to M4, and M5 runs upright, so no wire crosses a column
 from west to east. Only the passages of 4.4 um above and below the columns
@@ -204,16 +204,16 @@ first build at this outline the tree had moved the response buffer's clock
 gates so far that their SE pins had 423 ps of slew. Global routing repairs
 setup and hold again on the routed wires.
 
-==========================  ============================
-Figure (run slice-route-12) Value
-==========================  ============================
-Register clock latency      297.4 to 309.3 ps (slow)
-Skew at the tree            11.9 ps
-Hold buffers                899 at the tree, 176 in
-                            shift, 454 at global routing
-Sign-off clock skew         16.9 ps
-Sign-off clock slew         39.8 ps (typical)
-==========================  ============================
+===========================  ============================
+Figure (run slice-route-12)  Value
+===========================  ============================
+Register clock latency       297.4 to 309.3 ps (slow)
+Skew at the tree             11.9 ps
+Hold buffers                 899 at the tree, 58 in
+                             shift, 572 at global routing
+Sign-off clock skew          16.9 ps
+Sign-off clock slew          39.8 ps (typical)
+===========================  ============================
 
 Port budgets
 ~~~~~~~~~~~~

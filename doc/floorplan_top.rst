@@ -222,8 +222,8 @@ The top's share of the drop limit is 2% per rail. The layout flow sets no
 resistance on M8 and M9. On the final top of run ``top-route-8`` with the
 four rows of bumps, the sign-off command reads 7.11% on VDD and 8.09% on VSS,
 at the slices' centres, where that analysis draws each slice's whole current
-at one point. Version 1.6d of the command reads the same on that layout.
-SIGNOFF_TOP_IR The flat analysis of section Flat drop feeds each slice where
+at one point. Version 1.6d of the command reads the same on that layout,
+and 7.22% on VDD and 8.50% on VSS on the final top of run ``top-route-9``. The flat analysis of section Flat drop feeds each slice where
 the via stacks land, and stands in for it.
 
 Constraints
@@ -425,20 +425,25 @@ chain of buffers ends):
 ========================================  ===============  ===============
 Endpoint group                            ``top-route-8``  ``top-route-9``
 ========================================  ===============  ===============
-Scan paths (SI pins)                      6,938            1,181
-Port registers (from an ``n_``/``s_``     797              865
+Scan paths (SI pins)                      6,938            1,172
+Port registers (from an ``n_``/``s_``     797              985
 input)
-Spine registers fed from a slice output   781              611
-Slice inputs                              102              147
-Spine-internal                            805              658
-Mixed                                     117              11
-Total                                     9,540            3,473
+Spine registers fed from a slice output   781              662
+Slice inputs                              102              1,076
+Spine-internal                            805              339
+Mixed                                     117              46
+Total                                     9,540            4,280
 ========================================  ===============  ===============
 
 The port registers' buffers follow from the constraints: an input's minimum
 delay is 0 ps from the mean clock arrival, and the port register needs 25 ps
-of hold with the margin. The buffers on paths from the slices follow from
-the slices' registers being clocked 17 to 40 ps after the spine's (below).
+of hold with the margin. The buffers at the slices' inputs grew with the
+slice of run ``slice-route-12``, whose registers are clocked about 60 ps
+later behind its pin than before: the top repairs hold against the slice's
+budget views, which take the minimum input budget of 0 ps from that later
+mean, while flat timing then finds at least 23.3 ps of hold margin at every
+slice input. The budget views ask more than the slices need there, and that
+is left as it stands.
 
 Clock gates
 ~~~~~~~~~~~
@@ -474,10 +479,10 @@ Placement, repaired          +51.6 ps          +23.0 ps (with
                                                the estimate)
 Clock tree, repaired         -155.9 ps,        -92.2 ps,
                              TNS -4,595.5 ps   TNS -2,681.6 ps
-Global route, repaired       -60.7 ps,         -13.3 ps,
-                             TNS -3,844.9 ps   TNS -55.2 ps
-Routed                       -30.6 ps          +28.7 ps
-ECO                          +6.0 ps, 293      +28.7 ps, no cell
+Global route, repaired       -60.7 ps,         -12.6 ps,
+                             TNS -3,844.9 ps   TNS -51.1 ps
+Routed                       -30.6 ps          +25.6 ps
+ECO                          +6.0 ps, 293      +25.6 ps, no cell
                              cells changed     changed
 ===========================  ================  ================
 
@@ -520,7 +525,7 @@ cells or changes their threshold on failing paths alone
 wires of every net on a changed or moved cell and routes them again. In run
 ``top-route-8`` it changed 293 cells and routed 892 nets again, with no
 violation, and took the functional mode's slow-corner slack from -30.6 ps
-to +6.0 ps. In run ``top-route-9`` the routed top meets setup by 28.7 ps and
+to +6.0 ps. In run ``top-route-9`` the routed top meets setup by 25.6 ps and
 the ECO changes no cell. The rows are then filled with plain fillers.
 
 The final database is extracted once, and the one SPEF is read at both
@@ -568,21 +573,21 @@ in both modes at both corners. The worst margins of the functional mode:
 Instance        Worst setup, slow (port)         Setup margin    Worst hold margin,
                                                                  fast (port)
 ==============  ===============================  ==============  =========================
-``u_slice_w1``  ``rsp_valid``, 360.1 ps          39.9 ps         27.6 ps
-                                                                 (``cmd_result[32]``)
-``u_slice_w0``  ``rsp_data[51]``, 359.9 ps       40.1 ps         24.4 ps
+``u_slice_w1``  ``rsp_valid``, 359.6 ps          40.4 ps         27.3 ps
+                                                                 (``cmd_result[49]``)
+``u_slice_w0``  ``rsp_data[51]``, 359.4 ps       40.6 ps         25.1 ps
                                                                  (``cmd_result[56]``)
-``u_slice_e0``  ``rsp_valid``, 342.1 ps          57.9 ps         22.7 ps
+``u_slice_e0``  ``rsp_valid``, 330.9 ps          69.1 ps         23.3 ps
                                                                  (``cmd_result[23]``)
-``u_slice_e1``  ``rsp_valid``, 364.2 ps          35.8 ps         35.5 ps (``cmd_op[0]``)
+``u_slice_e1``  ``rsp_valid``, 365.6 ps          34.4 ps         35.6 ps (``cmd_op[0]``)
 ==============  ===============================  ==============  =========================
 
 ``scan_en`` is untimed in the functional mode, where it is held low, and
-``clk`` is the clock. In the shift mode every setup margin is 841.7 ps or
-more and every hold margin 15.7 ps or more. Flat timing of run
-``top-route-9`` meets setup by 28.2 ps and hold by 11.7 ps at the slow
-corner, and setup by 220.4 ps and hold by 11.9 ps at the fast corner, in the
-functional mode; the shift mode meets setup by 4,317.0 ps (slow) and hold by
+``clk`` is the clock. In the shift mode every setup margin is 841.4 ps or
+more and every hold margin 14.9 ps or more. Flat timing of run
+``top-route-9`` meets setup by 25.3 ps and hold by 11.7 ps at the slow
+corner, and setup by 219.4 ps and hold by 11.9 ps at the fast corner, in the
+functional mode; the shift mode meets setup by 4,318.3 ps (slow) and hold by
 11.7 ps (slow) and 11.9 ps (fast). ``make top-flat-check`` passes on it. In
 run ``top-route-8`` the flat margins were 6.0 ps of setup and 2.2 ps of
 hold.
@@ -662,31 +667,33 @@ without a warning. It reports the worst cell of each slice copy, of each
 region of the top (the spine and the four repeater channels) and of the
 top's other cells.
 
-It was run by ``make signoff`` on the final top of run ``top-route-8`` with
-the final slice of run ``slice-route-10`` and the power files of their
-sign-off runs. The flat design holds 781,285 cells, 104,060 of them with
-power, 133.0 mW in all: 13.8 mW in the top's own cells and 29.8 mW in each
-slice copy. The run takes about 5 minutes and 4 GB with three threads.
+It was run by ``make signoff`` on the final top of run ``top-route-9`` with
+the final slice of run ``slice-route-12`` and the power files of their
+sign-off runs. The flat design holds 469,638 cells, 97,645 of them with
+power, 134.3 mW in all: 13.6 mW in the top's own cells and 30.2 mW in each
+slice copy. The analysis takes about 2.5 minutes and 2.8 GB with three
+threads.
 
-==================  ==========  ==========  ==========  ==========
-Part                VDD,        VSS,        VDD,        VSS,
-                    two rows    two rows    four rows   four rows
-==================  ==========  ==========  ==========  ==========
-``u_slice_w1``      **3.07%**   **3.01%**   2.25%       1.86%
-``u_slice_w0``      2.92%       2.59%       2.30%       1.86%
-``u_slice_e0``      **3.04%**   2.42%       **2.58%**   1.78%
-``u_slice_e1``      **3.16%**   **3.20%**   2.51%       1.81%
-spine               1.19%       1.11%       0.89%       0.64%
-channels            1.03%       1.69%       0.72%       0.85%
-top, other cells    1.85%       2.20%       0.96%       0.82%
-==================  ==========  ==========  ==========  ==========
+==================  ===============  ===============  ===============  ===============
+Part                VDD,             VSS,             VDD,             VSS,
+                    ``top-route-8``  ``top-route-8``  ``top-route-9``  ``top-route-9``
+==================  ===============  ===============  ===============  ===============
+``u_slice_w1``      2.25%            1.86%            1.81%            1.84%
+``u_slice_w0``      2.30%            1.86%            1.50%            **1.88%**
+``u_slice_e0``      **2.58%**        1.78%            1.51%            1.75%
+``u_slice_e1``      2.51%            1.81%            **2.94%**        1.53%
+spine               0.89%            0.64%            0.77%            0.67%
+channels            0.72%            0.85%            0.65%            0.61%
+top, other cells    0.96%            0.82%            1.67%            0.70%
+==================  ===============  ===============  ===============  ===============
 
-The worst cells are the data SRAMs of the slices, which also hold the
-slice's own worst drop (0.92% on VDD in run ``slice-route-10``). With two
-rows of bumps the check failed in ``make signoff`` at 3.16% and 3.20%, and
-the top's own cells at the die's east end dropped 2.20% on VSS, over the
-top's share. With four rows it passes at 2.58% (VDD) and 1.86% (VSS), and
-every part of the top is within its 2% share.
+Both runs have four rows of bumps. The worst cells are the data SRAMs of
+the slices. In run ``top-route-9`` the worst VDD drop lies in a data SRAM of
+``u_slice_e1`` at the die's east end (x = 470.6 um), 0.06 points under the
+limit, while the mirrored SRAM of ``u_slice_w1`` at the west end drops
+1.81%. The bump array starts 13.5 um from the west end and ends 10.4 um from
+the east end; the cause of the difference has not been traced. With two rows of bumps the check failed in run
+``top-route-8`` at 3.16% and 3.20%.
 
 On the final top of run ``top-route-5``, with via stacks of 20 rows of cuts
 and the two rows aligned, the check read 2.98% on VDD and 4.69% on VSS.
@@ -707,9 +714,11 @@ Sign-off
 ``make top-signoff`` runs the sign-off command on the final database and
 the merged GDS, with the slice's views from ``TOP_SLICE_VIEWS``, the slice's
 sign-off report from ``SLICE_SIGNOFF_OUT``, and ``-D top_build=...`` points
-it at another build folder. In run ``top-route-8`` every check passes but
-the drop analysis: slack in both modes at both corners (setup 15.5 ps, hold
-12.0 ps), clocks, equivalence, LVS, the RTL check, DRC, routing, the
-gate-level runs, mutants and levels. The drop analysis, which draws each
+it at another build folder. In run ``top-route-9`` every check passes but
+the drop analysis: slack in both modes at both corners (setup 24.7 ps, hold
+12.1 ps), clocks, equivalence, LVS, the RTL check, DRC, routing, the
+gate-level runs, mutants, levels and the goals, the die's area among them
+(52,156 um2 against at most 52,488 um2). In run ``top-route-8`` setup was
+15.5 ps and hold 12.0 ps. The drop analysis, which draws each
 slice's current at one point, stands in ``signoff/pending`` as a fault of the
 command, and the verdict is SIGNOFF OPEN.

@@ -131,9 +131,11 @@ the strip is 482.9 by 108.0 um, a ratio of 4.47 (run ``top-route-9``).
 
 Scan flops, port buffers, the clock trees and timing repair bring the
 routed design close to the requirement's size. After routing (runs
-``slice-route-10`` and ``top-route-8``) each slice holds 12,432 logic cells
-and the top 54,312 besides the slices, 104,040 in all, with 20 SRAMs; fill
-and tap cells are not counted. The die is 571.9 by 108.0 um.
+``slice-route-12`` and ``top-route-9``) each slice holds 12,221 logic cells
+and the top 48,741 besides the slices, 97,625 in all, with 20 SRAMs; fill
+and tap cells are not counted. The die is 482.9 by 108.0 um. Runs
+``slice-route-10`` and ``top-route-8`` held 104,040, of which some 7,000
+were hold buffers on scan paths that the reordering of the chains spares.
 
 Planned sizes
 ~~~~~~~~~~~~~

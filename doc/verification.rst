@@ -306,7 +306,7 @@ Mutants
 The sign-off command's mutant check runs every run against single-bit
 mutants of the RTL. At the slice level the mutants are put into
 ``u_slice_w0``, and the top-level bench runs them. The sign-off runs of
-``make signoff`` (runs ``slice-route-10`` and ``top-route-8``) gave these
+``make signoff`` (runs ``slice-route-12`` and ``top-route-9``) gave these
 results.
 
 =============  ===============  ===============  ==========================
@@ -496,10 +496,10 @@ built.
 Results
 ~~~~~~~
 
-In ``make signoff`` (runs ``slice-route-10`` and ``top-route-8``) all four
-chains of both levels passed, the slice in 5 s and the top in 14 s with
-the preparation. Every flop of the 233 clock gates of the flat top (21 in
-each slice) is on a chain, so a gate that ``scan_en`` did not open would
+In ``make signoff`` (runs ``slice-route-12`` and ``top-route-9``) all four
+chains of both levels passed, on the chain reports traced from the final
+databases. Every flop of the 233 clock gates of the flat top (21 in each
+slice) is on a chain, so a gate that ``scan_en`` did not open would
 fail the chains through its flops.
 
 ``make scan-faults`` runs ``tests/flow/test_scan_shift.py``, which writes

@@ -77,8 +77,8 @@ Run                 Stage       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    
                     open
 ``slice-route-11``  global      -4.6       -12.7      15.0     9% over   not routed  not
                     route, a3c                                 115%                  measured
-``slice-route-12``  sign-off    34.8       0.0        12.8     8% over   0           2,104
-                    pass                                       115%
-``top-route-9``     sign-off    TOP_WNS    0.0        TOP_HOLD 0, 115%   0           TOP_AREA
-                    TOP_STATE
+``slice-route-12``  sign-off    34.8       0.0        12.8     none      0           2,104
+                    pass                                       reported
+``top-route-9``     sign-off    24.7       0.0        12.1     0, 115%   0           7,567
+                    open
 ==================  ==========  =========  =========  =======  ========  ==========  ========

@@ -11,6 +11,14 @@ layout picture and the timing after repair. Pictures: ``runs/images``,
 cells after the clock tree coloured as in the floorplan document, congested
 gcells in magenta.
 
+On the final slice of run ``slice-route-10``, ``make slice-check`` now
+reports:
+
+.. code-block:: text
+
+   FAIL starting utilization: 35.6% of 4472 um2 of core less SRAMs and halos, target 54% +/- 1
+   11 passed, 1 failed
+
 All three hold the valid table in a channel between SRAM columns. The
 floorplan finds it by connectivity: its flops, the logic that only they and
 the set addresses feed (the read select), and the logic that feeds only them
@@ -89,17 +97,17 @@ In a3c 9% of the die asked for more than 115%, with a peak of 138% near
 at global routing left -4.6 ps of setup (TNS -12.7 ps) and 15.5 ps of hold
 (15.0 ps at the fast corner).
 
-==========  =========  ==========  ============  =========  ===========
-Attempt     Die (um2)  Utilization Over 115%,    Slow WNS   Outcome
-                       (spec.)     edges short   (ps)
-==========  =========  ==========  ============  =========  ===========
-a1          9,405.6    45.4%       13%, 92       -2.0 (1)   overflow
-a2          8,836.9    54.0%       15%, 315      -5.9 (1)   overflow
-a3          8,836.9    54.0%       18%, 112      -17.6 (1)  overflow
-a1b         9,405.6    45.4%       below 7%, 0   8.2 (2)    routable
-a3b         8,836.9    54.0%       12%, 15       4.8 (1)    overflow
-a3c         8,836.9    54.0%       9%, 0         -4.6 (2)   routable
-==========  =========  ==========  ============  =========  ===========
+==========  =========  ===========  ============  =========  ===========
+Attempt     Die (um2)  Utilization  Over 115%,    Slow WNS   Outcome
+                       (spec.)      edges short   (ps)
+==========  =========  ===========  ============  =========  ===========
+a1          9,405.6    45.4%        13%, 92       -2.0 (1)   overflow
+a2          8,836.9    54.0%        15%, 315      -5.9 (1)   overflow
+a3          8,836.9    54.0%        18%, 112      -17.6 (1)  overflow
+a1b         9,405.6    45.4%        no warning    8.2 (2)    routable
+a3b         8,836.9    54.0%        12%, 15       4.8 (1)    overflow
+a3c         8,836.9    54.0%        9%, 0         -4.6 (2)   routable
+==========  =========  ===========  ============  =========  ===========
 
 (1) after repair at the clock tree; (2) after repair at global routing.
 

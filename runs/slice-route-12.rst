@@ -50,7 +50,39 @@ The flow's final report misses setup by 1.5 ps on the path from the last
 flop of chain 0 to ``scan_out[0]``, against the 750 ps output budget: the
 reordering ended the chain on a flop whose leaf is clocked 52 ps after the
 flow's reference register. The sign-off command, which counts the budgets
-from the mean arrival over all registers, meets that path (SIGNOFF_BLOCK).
+from the mean arrival over all registers, meets every path.
+
+``make signoff`` on a clean checkout rebuilt the slice with a
+byte-identical final DEF and signed it off whole with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 36 s
+   PASS  clocks       10 of 10 items passed, 172 s
+   PASS  gatesim      18 of 18 items passed, 266 s
+   PASS  drc          3 of 3 items passed, 292 s
+   PASS  mutants      2 of 2 items passed, 300 s
+   PASS  ir           2 of 2 items passed, 347 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS eot_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================  ================  ================
+Figure                  slice-route-10    slice-route-12
+======================  ================  ================
+Die                     104.652 x 99.360  88.938 x 99.360
+                        um, 10,398.2 um2  um, 8,836.9 um2
+Utilization (spec.)     35.6%             54.0%
+Setup slack, SS         11.6 ps           34.8 ps
+Hold slack, FF          12.3 ps           12.8 ps
+Drop, VDD / VSS         0.92% / 0.76%     0.60% / 0.98%
+Clock slew, TT          45.8 ps           39.8 ps
+Clock skew              30.8 ps           16.9 ps
+Cell area               2,105.9 um2       2,104.2 um2
+Power                   29.8 mW           30.2 mW
+======================  ================  ================
+
+The same run's own checks passed the SLVT share and the shift of all four
+chains.
 
 Hold buffers: 899 at the tree, 58 in the shift repair and 572 at global
 routing; each scan input carries five to nine of them for its 40 ps budget.
