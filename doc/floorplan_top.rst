@@ -691,8 +691,11 @@ Both runs have four rows of bumps. The worst cells are the data SRAMs of
 the slices. In run ``top-route-9`` the worst VDD drop lies in a data SRAM of
 ``u_slice_e1`` at the die's east end (x = 470.6 um), 0.06 points under the
 limit, while the mirrored SRAM of ``u_slice_w1`` at the west end drops
-1.81%. The bump array starts 13.5 um from the west end and ends 10.4 um from
-the east end; the cause of the difference has not been traced. With two rows of bumps the check failed in run
+1.81%. The rows alternate the nets from the west end, so the first VDD
+column stands at x = 13.5 um, 13.5 um from the west end, while the last
+stands at x = 445.5 um, 37.4 um from the east end, where the last column is
+VSS. A bump plan that is symmetric about the die's centre would give the east
+end a VDD column too; it has not been tried. With two rows of bumps the check failed in run
 ``top-route-8`` at 3.16% and 3.20%.
 
 On the final top of run ``top-route-5``, with via stacks of 20 rows of cuts

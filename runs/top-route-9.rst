@@ -139,5 +139,9 @@ flat timing with no budget miss, and the scan shift of both levels. The
 fault tests failed on one case of the scan shift's test, which took a
 repair inverter that the traced chain report names for a spine flop and
 expected a chain of 5,754 flops. The test now tells them apart by cell (commit
-``3846262``) and passes all 11 cases on the same build; the whole run was
-repeated at the closing commit (see ``runs/README.rst``).
+``3846262``) and passes all 11 cases on the same build.
+
+A second ``make signoff``, on a clean checkout of commit ``3515fe2``, rebuilt
+both levels with byte-identical final DEFs, gave the same verdicts and the
+same ``runs/signoff.csv``, and ended with 12 steps passed and none failed in
+64 minutes.
