@@ -477,6 +477,12 @@ Obligations of the neighbours
 - Both neighbours are reset with the table, since a completion or retry of a
   request from before the reset finds no tracker entry.
 
+Version
+-------
+
+This is version 1.0 of the specification, which release 1.0 of the design
+implements.
+
 RTL freeze
 ----------
 
