@@ -45,6 +45,23 @@ def chain_elements(chains_path):
     return chains
 
 
+# Swap an element of a chain report with the one after it
+def swap_elements(report, chain, name):
+    lines = report.splitlines()
+    header = next(index for index, line in enumerate(lines) if line.startswith(f"chain {chain} "))
+    index = header + 1
+    while index < len(lines) and lines[index].startswith("  "):
+        if lines[index].strip().replace("\\", "") == name:
+            break
+        index += 1
+    else:
+        raise LookupError(f"no {name} in chain {chain}")
+    if index + 1 == len(lines) or not lines[index + 1].startswith("  "):
+        raise LookupError(f"{name} ends chain {chain}")
+    lines[index], lines[index + 1] = lines[index + 1], lines[index]
+    return "\n".join(lines) + "\n"
+
+
 def instance_pattern(name):
     escaped = "\\\\" + re.escape(name) + r"\s" if re.search(r"[^\w]", name) else re.escape(name) + r"\s"
     return re.compile(r"(\n\s*SDFH\w+\s+" + escaped + r"[^;]*?\.SI\()([^)]*)(\))")
@@ -170,6 +187,20 @@ def main():
     expect_chain_failure("short report fails", status, lines, 2,
                          [f"expected {length - 1} flops", f"observed {length} flops, not inverted"])
 
+    # Fail when the report swaps two neighbouring flops of chain 1, which keeps
+    # its length and polarity, so that only the flops' own state shows it
+    print("test: a report with two flops of chain 1 swapped", flush=True)
+    folder = case_folder("slice_swapped_report")
+    first = slice_chains[1][500]
+    second = slice_chains[1][501]
+    chain_length = len(slice_chains[1])
+    report = write(folder, "scan_chains.txt", swap_elements(slice_report, 1, first))
+    status, lines = run_shift("slice", folder, args.slice_netlist, report)
+    expect_chain_failure("swapped flops in the report fail", status, lines, 1,
+                         [f"the stream matches {chain_length} flops",
+                          f"2 of {chain_length} flops differ from the report order",
+                          f"first {second} (stage 500)", f"{first} (stage 501)"])
+
     # Fail at setup on an unparsable report and on a missing netlist
     print("test: an unparsable report", flush=True)
     folder = case_folder("slice_bad_report")
@@ -211,6 +242,27 @@ def main():
     top_length = len(spine) + 4 * len(slice_chains[2])
     expect_chain_failure("bypassed spine flop fails", status, lines, 2,
                          [f"expected {top_length} flops", f"observed {top_length - 1} flops, inverted"])
+
+    # Fail when the top report swaps two neighbouring spine flops of chain 3
+    print("test: a top report with two spine flops of chain 3 swapped", flush=True)
+    spine = [name for name in top_chains[3] if not name.startswith("u_slice_") and name not in inverters]
+    chain_length = len(spine) + 4 * len(slice_chains[3])
+    first = spine[700]
+    second = spine[701]
+    stage = 0
+    for name in top_chains[3][:top_chains[3].index(first)]:
+        if name.startswith("u_slice_"):
+            stage += len(slice_chains[3])
+        elif name not in inverters:
+            stage += 1
+    folder = case_folder("top_swapped_report")
+    top_report = pathlib.Path(args.top_chains).read_text()
+    report = write(folder, "scan_chains.txt", swap_elements(top_report, 3, first))
+    status, lines = run_shift("top", folder, args.top_netlist, report, args.slice_netlist, args.slice_chains)
+    expect_chain_failure("swapped spine flops in the report fail", status, lines, 3,
+                         [f"the stream matches {chain_length} flops",
+                          f"2 of {chain_length} flops differ from the report order",
+                          f"first {second} (stage {stage})", f"{first} (stage {stage + 1})"])
 
     # Fail at setup when the top report's inversion column disagrees with its elements
     print("test: a top report whose chain 1 claims no spine inverter", flush=True)

@@ -12,6 +12,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 MODULE = re.compile(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[[^\]]+\]\s*)?([\w\s,]+);", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+IDENTIFIER = re.compile(r"^[A-Za-z_][\w$]*$")
+BENCH_DUT = "scan_shift_tb.u_dut.u_dut"
 
 
 class SetupError(Exception):
@@ -20,6 +22,10 @@ class SetupError(Exception):
 
 def unescape(name):
     return name.lstrip("\\").replace("\\", "")
+
+
+def reference(name):
+    return name if IDENTIFIER.match(name) else f"\\{name} "
 
 
 def read_text(path, what):
@@ -96,6 +102,8 @@ def slice_chains(path, cells, chain_count):
             raise SetupError(f"{path}: chain {chain['index']} lists {len(chain['elements'])} flops "
                              f"for a length of {chain['length']}")
         check_flops(path, chain, chain["elements"], cells)
+        chain["order"] = [((unescape(element),), (stage + 1) % 2)
+                          for stage, element in enumerate(chain["elements"])]
         chain["flops"] = chain["length"]
         chain["polarity"] = (chain["length"] + chain["inverted"]) % 2
         chain["path"] = f"{chain['flops']} flops"
@@ -103,10 +111,13 @@ def slice_chains(path, cells, chain_count):
 
 
 # A top chain names the slices it passes, the spine's flops and the
-# inverter that ends an odd run of them.
+# inverter that ends an odd run of them. Each flop's polarity counts every
+# inversion from scan_in up to its QN, a slice's end inverter included.
 def top_chains(path, cells, slice_module, slices, chain_count):
     chains = read_chains(path, chain_count)
     for chain in chains:
+        order = []
+        parity = 0
         flops = 0
         inversions = 0
         spine_flops = 0
@@ -121,6 +132,8 @@ def top_chains(path, cells, slice_module, slices, chain_count):
                 flops += 1
                 spine_flops += 1
                 run += 1
+                parity ^= 1
+                order.append(((unescape(element),), parity))
                 continue
             if run:
                 path_parts.append(f"{run} spine flops")
@@ -129,10 +142,15 @@ def top_chains(path, cells, slice_module, slices, chain_count):
                 segment = slices[chain["index"]]
                 flops += segment["flops"]
                 inversions += segment["polarity"]
+                for parts, _ in segment["order"]:
+                    parity ^= 1
+                    order.append(((unescape(element), *parts), parity))
+                parity ^= segment["inverted"]
                 path_parts.append(f"{element} ({segment['flops']})")
             elif cell.startswith("INV"):
                 inversions += 1
                 spine_inverters += 1
+                parity ^= 1
                 path_parts.append(element)
             else:
                 raise SetupError(f"{path}: chain {chain['index']}: {element} is a {cell}")
@@ -147,6 +165,10 @@ def top_chains(path, cells, slice_module, slices, chain_count):
         chain["flops"] = flops
         chain["polarity"] = (flops + inversions) % 2
         chain["path"] = " -> ".join(path_parts)
+        chain["order"] = order
+        if len(order) != flops or parity != chain["polarity"]:
+            raise SetupError(f"{path}: chain {chain['index']}: {len(order)} flops of polarity {parity} "
+                             f"in order against {flops} of polarity {chain['polarity']}")
     return chains
 
 
@@ -175,6 +197,41 @@ def write_dut(out, module, ports):
     lines.append(",\n".join(connections))
     lines += ["  );", "", "endmodule", ""]
     (out / "scan_dut.sv").write_text("\n".join(lines))
+
+
+# Read each flop's QN by hierarchical reference. QN is the cell's port, driven
+# through a buffer from the model's state, so it is that state inverted with
+# no delay under -nospecify. The state itself sits under names that differ
+# between the kit's model and a flavour wrapper, which would tie the bench to
+# the model's text. The bench calls sample() at each stop, because continuous
+# assignments from every QN run on each shift and made the top's simulation
+# several times slower.
+def write_flop_state(out, chains):
+    lines = [
+        "// Scan flop state, written by tests/scan/prepare_shift.py",
+        "",
+        "module scan_flop_state #(",
+        "  parameter int Width = 1",
+        ");",
+        "",
+        f"  logic [Width-1:0] state [{len(chains)}];",
+        "",
+    ]
+    listing = []
+    for chain in chains:
+        index = chain["index"]
+        lines += [f"  // Sample chain {index} from scan_in", f"  function automatic void sample_chain{index}();"]
+        for stage, (parts, polarity) in enumerate(chain["order"]):
+            path = ".".join(reference(part) for part in parts)
+            lines.append(f"    state[{index}][{stage}] = {BENCH_DUT}.{path}.QN;")
+            listing.append(f"{index} {stage} {polarity} {'/'.join(parts)}")
+        lines += ["  endfunction", ""]
+    lines.append("  function automatic void sample();")
+    lines += [f"    sample_chain{chain['index']}();" for chain in chains]
+    lines += ["  endfunction", "", "endmodule", ""]
+    (out / "scan_flop_state.sv").write_text("\n".join(lines))
+    (out / "scan_flops.txt").write_text("\n".join(listing) + "\n")
+    return len(listing)
 
 
 def kit_modules(cell_files):
@@ -259,11 +316,17 @@ def main():
         wrapped = write_flavours(out, used_cells - macros, modules)
         print(f"models: {len(used_cells)} cell types, {wrapped} wrapped from their RVT twin", flush=True)
 
+        # Write the flop state reader and its list of flops in chain order
+        flop_total = write_flop_state(out, chains)
+        print(f"order: {flop_total} flops read by name, {out / 'scan_flops.txt'}", flush=True)
+
         # Write the sources and the bench's expectations
         (out / "design.f").write_text("\n".join([*sources, str(out / "cell_flavours.v"),
-                                                 str(out / "scan_dut.sv")]) + "\n")
+                                                 str(out / "scan_dut.sv"),
+                                                 str(out / "scan_flop_state.sv")]) + "\n")
         longest = max(chain["flops"] for chain in chains)
-        expectations = [f"+chain_count={args.chain_count}", f"+extra={args.extra}", f"+module={module}"]
+        expectations = [f"+chain_count={args.chain_count}", f"+extra={args.extra}", f"+module={module}",
+                        f"+flop_list={out / 'scan_flops.txt'}"]
         for chain in chains:
             expectations.append(f"+length{chain['index']}={chain['flops']}")
             expectations.append(f"+inverted{chain['index']}={chain['polarity']}")

@@ -7,6 +7,10 @@ module scan_shift_tb;
   localparam int Chains = 4;
   localparam int MaxCycles = 1 << 15;
   localparam int MinWindow = 64;
+  localparam int MaxFlops = MaxCycles / 2;
+  // Keep the reads within the extra bits, so that every chain is full at the first
+  localparam int Reads = MinWindow;
+  localparam int ShownMisses = 4;
   localparam realtime Period = 10.0;
 
   logic clk = 1'b0;
@@ -25,6 +29,10 @@ module scan_shift_tb;
 
   always #(Period / 2) clk = ~clk;
 
+  scan_flop_state #(
+    .Width (MaxFlops)
+  ) u_flop_state ();
+
   int chain_count;
   int extra;
   int pattern_seed;
@@ -34,6 +42,11 @@ module scan_shift_tb;
   logic driven [Chains][MaxCycles];
   logic observed [Chains][MaxCycles];
   int cycles;
+  string flop_list;
+  string flop_name [Chains][$];
+  bit flop_polarity [Chains][$];
+  logic [Reads-1:0] flop_reads [Chains][MaxFlops];
+  int first_read;
 
   // Read the expectations
   function automatic void read_expectations();
@@ -67,6 +80,75 @@ module scan_shift_tb;
     end
     if (cycles > MaxCycles) begin
       $fatal(1, "FAIL setup: %0d cycles exceed the bench's %0d", cycles, MaxCycles);
+    end
+    first_read = cycles - Reads;
+  endfunction
+
+  // Read the flops of every chain in report order, each with the parity of
+  // the inversions from scan_in up to its QN
+  function automatic void read_flop_list();
+    int file;
+    int chain;
+    int stage;
+    int polarity;
+    string name;
+    if (!$value$plusargs("flop_list=%s", flop_list)) begin
+      $fatal(1, "FAIL setup: no +flop_list");
+    end
+    file = $fopen(flop_list, "r");
+    if (file == 0) begin
+      $fatal(1, "FAIL setup: cannot read %s", flop_list);
+    end
+    while ($fscanf(file, "%d %d %d %s", chain, stage, polarity, name) == 4) begin
+      if (chain < 0 || chain >= Chains || stage != flop_name[chain].size() || polarity > 1) begin
+        $fatal(1, "FAIL setup: %s: bad entry %0d %0d %0d %s", flop_list, chain, stage, polarity, name);
+      end
+      flop_name[chain].push_back(name);
+      flop_polarity[chain].push_back(polarity[0]);
+    end
+    $fclose(file);
+    for (int index = 0; index < Chains; index++) begin
+      if (flop_name[index].size() != length[index]) begin
+        $fatal(1, "FAIL setup: %s lists %0d flops for chain %0d, expected %0d", flop_list,
+               flop_name[index].size(), index, length[index]);
+      end
+    end
+  endfunction
+
+  // Compare each flop's reads with the driven bits at its stage. A swap of two
+  // flops in the report shows unless their stages saw the same bits at every
+  // read, or the complement, so count such stages too.
+  function automatic void check_order(int chain, output int misses, output int alike, output string detail);
+    bit windows [logic [Reads-1:0]];
+    misses = 0;
+    alike = 0;
+    detail = "";
+    for (int stage = 0; stage < length[chain]; stage++) begin
+      logic [Reads-1:0] window;
+      logic [Reads-1:0] expected;
+      for (int read = 0; read < Reads; read++) begin
+        window[read] = driven[chain][first_read + read - 1 - stage];
+      end
+      expected = window ^ {Reads{flop_polarity[chain][stage]}};
+      if (window[Reads-1]) begin
+        window = ~window;
+      end
+      if (windows.exists(window)) begin
+        alike++;
+      end
+      windows[window] = 1'b1;
+      if (flop_reads[chain][stage] !== expected) begin
+        misses++;
+        if (misses <= ShownMisses) begin
+          int read;
+          read = 0;
+          while (flop_reads[chain][stage][read] === expected[read]) begin
+            read++;
+          end
+          detail = {detail, misses > 1 ? "; " : "", $sformatf("%s (stage %0d) expected %b, saw %b at read %0d",
+                    flop_name[chain][stage], stage, expected[read], flop_reads[chain][stage][read], read)};
+        end
+      end
     end
   endfunction
 
@@ -104,6 +186,7 @@ module scan_shift_tb;
 
     $timeformat(-9, 0, " ns", 0);
     read_expectations();
+    read_flop_list();
     for (int chain = 0; chain < Chains; chain++) begin
       state[chain] = 32'h9e37_79b9 ^ (32'h0101_0101 * (chain + 1)) ^ (pattern_seed << 8);
       if (state[chain] == '0) begin
@@ -114,9 +197,19 @@ module scan_shift_tb;
     end
 
     // Shift with scan_en high and rst_n released, sampling scan_out on each
-    // falling edge before the next bit is driven
+    // falling edge before the next bit is driven. Over the last Reads cycles,
+    // with every chain full, also read each flop's QN there. The reads take no
+    // time, so the chains hold still while they are read.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      if (cycle >= first_read) begin
+        u_flop_state.sample();
+        for (int chain = 0; chain < Chains; chain++) begin
+          for (int stage = 0; stage < length[chain]; stage++) begin
+            flop_reads[chain][stage][cycle - first_read] = u_flop_state.state[chain][stage];
+          end
+        end
+      end
       for (int chain = 0; chain < Chains; chain++) begin
         observed[chain][cycle] = scan_out[chain];
         state[chain] = next_state(state[chain]);
@@ -140,6 +233,9 @@ module scan_shift_tb;
       int first_unknown;
       int delay;
       int polarity;
+      int order_misses;
+      int alike;
+      string order_detail;
       string message;
       first_mismatch = -1;
       first_unknown = -1;
@@ -161,11 +257,32 @@ module scan_shift_tb;
           end
         end
       end
-      if (mismatches == 0) begin
+
+      // Check every flop against the report's order
+      check_order(chain, order_misses, alike, order_detail);
+      if (order_misses == 0) begin
+        $display("order: chain %0d: %0d flops in report order, each read at %0d stops%s", chain, length[chain],
+                 Reads, alike == 0 ? "" : $sformatf(", %0d stages not told apart from an earlier one", alike));
+      end
+      else begin
+        $display("order: chain %0d: %0d of %0d flops differ from the report order, first %s", chain,
+                 order_misses, length[chain], order_detail);
+      end
+
+      if (mismatches == 0 && order_misses == 0) begin
         passed++;
         $display("PASS chain %0d: scan_in[%0d] -> scan_out[%0d], %0d bits through %0d flops, %s",
                  chain, chain, chain, cycles - length[chain], length[chain],
                  inverted[chain] ? "inverted" : "not inverted");
+      end
+      else if (mismatches == 0) begin
+        failed++;
+        message = $sformatf("FAIL chain %0d: the stream matches %0d flops, %s, ", chain, length[chain],
+                            inverted[chain] ? "inverted" : "not inverted");
+        message = {message, $sformatf("but %0d of %0d flops differ from the report order, first %s", order_misses,
+                                      length[chain], order_detail)};
+        $display("%s", message);
+        $error("scan chain %0d is out of report order", chain);
       end
       else begin
         failed++;
