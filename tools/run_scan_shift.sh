@@ -93,7 +93,7 @@ log=$out/shift.log
 echo "simulating $design, log in $log"
 start=$(date +%s)
 "${simulator[@]}" -f "$out/files.f" --top scan_shift_tb --seed "$seed" "+pattern_seed=$seed" -nospecify \
-  --threads "$threads" --build-threads "$threads" 2>&1 | tee "$log" | grep --line-buffered -E '^(chain|shift|PASS|FAIL|ERROR)'
+  --threads "$threads" --build-threads "$threads" 2>&1 | tee "$log" | grep --line-buffered -E '^(chain|shift|order|PASS|FAIL|ERROR)'
 status=${PIPESTATUS[0]}
 seconds=$(( $(date +%s) - start ))
 
