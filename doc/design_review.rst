@@ -269,8 +269,10 @@ the requirements and the plan.
      - Moderate
      - The chains of each final database are traced into
        ``scan_chains_final.txt``, which the shift simulation and the hand-off
-       use. The shift checks lengths and polarity, not each flop's place.
-     - ``make slice-scan top-scan``; a per-flop check is not built
+       use. The shift checks lengths and polarity, and reads every flop
+       to check its place in the report.
+     - ``make slice-scan top-scan``, and the swapped-flop cases of
+       ``make scan-faults``
    * - L9
      - Reordered scan wires can load functional outputs.
      - Minor

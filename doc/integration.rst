@@ -360,7 +360,9 @@ The order of the flops is therefore that of the final database, which
 the order from the hand-off of the layout that you integrate. The slice's
 file holds its four chains, the same in every instance, and the top's file
 names the slices that each chain passes, then its spine flops in shift order
-and the inverter at its end.
+and the inverter at its end. The shift simulation reads every flop of both
+files by name once the chains are full and checks that it holds the bit that
+its place in the file predicts.
 
 The functional mode (``func``) runs ``clk`` at 1 GHz and holds ``scan_en`` low
 by case analysis. The shift mode (``shift``) runs ``clk`` at 100 MHz and
@@ -575,7 +577,8 @@ What was run
        hold 11.7 ps at slow and 11.9 ps at fast.
    * - Scan shift of the slice (``make slice-scan``)
      - Four of four chains at 100 MHz on the final netlist
-       (``slice-route-12``)
+       (``slice-route-12``), with every flop holding the bit that the chain
+       report's order predicts
    * - ``make handoff``, ``make handoff-check``, ``make handoff-faults``
      - Views written, read-back passed, and the unbroken copy and every
        broken one judged as expected, 6 of 6 (hand-off)
@@ -621,10 +624,10 @@ signoff`` on a clean checkout of commit ``9454973``).
      - 30.2 mW for each slice
      - 13.6 mW in the top's own cells, 134.3 mW in all
      - None
-   * - Chains that shift at 100 MHz in simulation of the final netlist
-       (``make top-scan``)
+   * - Chains that shift at 100 MHz in simulation of the final netlist,
+       each flop in its reported place (``make top-scan``)
      - In the table above
-     - 4 of 4
+     - 4 of 4, 23,012 flops read
      - 4 of 4
 
 The following were not run or are not covered:

@@ -484,28 +484,40 @@ as ``scan shift: eot_slice 4 of 4 chains pass``, and passes only when all four
 chains pass and the simulator exits cleanly. A missing file, a report that
 cannot be read or an error of the simulator also fails it.
 
+The bench also checks each flop's place in the report. Over the last 64
+shift cycles, when every chain is full, it reads the output of every flop
+that the report lists, by its hierarchical name (through each of the four
+slice instances at the top), and compares it with the bit driven at that
+flop's stage, inverted once for each flop and inverter from ``scan_in`` up to
+that output. ``prepare_shift.py`` writes the reader
+(``scan_flop_state.sv``) and the list of flops in chain order
+(``scan_flops.txt``) into the bench folder. Each chain prints a line such
+as ``order: chain 0: 828 flops in report order, each read at 64 stops``. A
+chain passes only when its stream and every flop agree with the report. Two
+stages whose 64 reads are equal or complementary could not be told apart, so
+the line counts such stages. None occurred in the runs below, and no test
+covers that branch.
+
 The simulation runs without timing, so hold on the chains is left to the
-timing of the shift mode, and it sees only the scan ports. A chain that
-passes its flops in another order than the report lists is not found here,
-as long as the count and the polarity hold. The floorplan and scan checks
-compare the stitching's order with the placed design. The final report is
-traced from the final database itself, so no check compares the reordered
-order with an independent source; a per-flop check of the shift is not
-built.
+timing of the shift mode. The order check reads the flops' outputs, so the
+inverter at the end of a chain is checked by the stream alone.
 
 Results
 ~~~~~~~
 
 In ``make signoff`` (runs ``slice-route-12`` and ``top-route-9``) all four
 chains of both levels passed, on the chain reports traced from the final
-databases. Every flop of the 233 clock gates of the flat top (21 in each
+databases. The order check, added after that run, was run on the same final
+netlists and reports: every one of the 3,312 slice flops and 23,012 top flops
+(the four slices' included) held the bit that the report's order predicts,
+in under 5 seconds of simulation at the top. Every flop of the 233 clock gates of the flat top (21 in each
 slice) is on a chain, so a gate that ``scan_en`` did not open would
 fail the chains through its flops.
 
 ``make scan-faults`` runs ``tests/flow/test_scan_shift.py``, which writes
 broken copies of both netlists and reports into ``build/scan/faults`` and
 expects each of them to fail. It passes when every case does what the table
-below says, and then prints ``11 passed, 0 failed``. It took 20 to 30 seconds.
+below says, and then prints ``13 passed, 0 failed``. It took 20 to 30 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +544,8 @@ below says, and then prints ``11 passed, 0 failed``. It took 20 to 30 seconds.
    * - Top report whose inversion column disagrees with the inverter it
        lists on chain 1
      - setup fails before the simulation
+   * - Slice report with flops 500 and 501 of chain 1 swapped
+     - chain 1 fails on order alone: the stream matches, 2 of 828 flops
+       differ from the report, and both are named
+   * - Top report with spine flops 700 and 701 of chain 3 swapped
+     - chain 3 fails on order alone, 2 of 5,753 flops differ
