@@ -13,11 +13,13 @@ The table is not signed off. The slice is signed off (SIGNOFF PASS, run
 sign-off command's drop analysis of the top is listed as a fault of the
 command, and the project's flat drop check stands in for it (see Open items).
 
-Every figure below names its source. Runs ``top-route-9`` and
-``slice-route-12`` are the final layouts of the top and the slice. "Hand-off"
-means ``make handoff`` and its read-back ``make handoff-check``, run on the
-final databases of those two runs at commit ``9454973``, with uncommitted
-changes to documents and pictures alone (see Hand-off views). The figures of
+These notes go with release 1.0 of the table (commit ``a2583a8``). Every
+figure below names its source. Runs ``top-route-9`` and ``slice-route-12``
+are the final layouts of the top and the slice, which ``make signoff``
+rebuilt unchanged on a clean checkout of the release commit (record
+``release-1.0`` in ``runs/``). "Hand-off" means ``make handoff`` and its
+read-back ``make handoff-check``, run on that checkout after ``make
+signoff`` (see Hand-off views). The figures of
 the final sign-off runs are collected in section What was run. Timing rests
 on the SRAMs' typical-only view, derated by 10%, so every timing figure on a
 path through an SRAM is an estimate.
@@ -585,7 +587,8 @@ What was run
 
 The final sign-off runs of both levels, with the project's own checks that
 ``make signoff`` runs after them, give the following figures (``make
-signoff`` on a clean checkout of commit ``9454973``).
+signoff`` on a clean checkout of the release commit ``a2583a8``, which gave
+the same figures as the earlier clean runs at ``9454973`` and ``3515fe2``).
 
 .. list-table::
    :header-rows: 1

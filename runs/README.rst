@@ -82,3 +82,10 @@ Run                 Stage       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    
 ``top-route-9``     sign-off    24.7       0.0        12.1     0, 115%   0           7,567
                     open
 ==================  ==========  =========  =========  =======  ========  ==========  ========
+
+Record ``release-1.0`` holds the runs of release 1.0 on a clean checkout of
+its commit: ``make signoff``, which rebuilt runs ``slice-route-12`` and
+``top-route-9`` with byte-identical final DEFs and the same figures, then
+``signoff run --release`` on each level (slice SIGNOFF PASS, top SIGNOFF
+FAIL on the drop analysis that ``signoff/pending`` lists as a fault of the
+command) and the hand-off with its read-back.
