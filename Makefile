@@ -240,6 +240,7 @@ include flow/checks/own.mk
 include flow/checks/scan.mk
 include flow/checks/ir.mk
 include model/model.mk
+include eco/eco.mk
 
 # Pictures of the final slice and top for the documents, from their GDS
 .PHONY: images
