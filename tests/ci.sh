@@ -46,5 +46,10 @@ step gate-faults bash tests/flow/test_gate.sh
 step slice-check-faults python3 tests/flow/test_check_slice.py
 step top-check-faults python3 tests/flow/test_check_top.py
 
+# Functional ECO: patched sources, their synthesis, function and constraints
+step eco-synth make eco-source eco-synth
+step eco-function signoff run signoff/eot_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
+step eco-early signoff run signoff/eot_top_eco.toml --early build/eco/synth/eot_top.v --out build/ci/eco-early
+
 echo "$passed passed, $failed failed"
 test $failed -eq 0
