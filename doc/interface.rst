@@ -263,10 +263,37 @@ Index  Name            Access  Reset                     Contents
 4      ``replayed``    RO      0                         Results replayed from the table
 5      ``unmatched``   RO      0                         Completions that matched no entry
 6      ``refused``     RO      0                         Packets refused
+7      ``retried``     RO      0                         Status-5 responses (not executed, retry)
+                                                         issued by the table
+8      ``full_waits``  RO      0                         Completions that found both candidate sets
+                                                         full and waited
 =====  ==============  ======  ========================  ==========================================
 
-Counters are 32 bits wide, wrap at 2^32 and read as zero above bit 31.
-Bits [63:5] of a ``control`` write are ignored.
+Counters are 32 bits wide, wrap at 2^32 and read as zero above bit 31. They
+are cleared by reset alone, and keep their values when the table is turned
+off or on. Bits [63:5] of a ``control`` write are ignored.
+
+``retried`` counts one for each probe-entry miss, on the edge at which its
+status-5 response is queued north, whether or not probe mode has ended by
+then. A duplicate absorbed by the probe entry shares that response and adds
+nothing. ``full_waits`` counts each completion once, on the edge at which it
+first finds both candidate sets full, however often it queries its sets again
+while it waits.
+
+A read takes effect on one edge, and an event of the counter read may be
+counted on that same edge. The counters then read as follows.
+
+==================================  ===============================================
+Counter                             Event counted on the edge of the read
+==================================  ===============================================
+``absorbed``, ``unmatched``         Included. These events are counted one edge
+                                    after they happen, and a read adds the one
+                                    still pending, so a read returns every event
+                                    of the cycles before its own.
+``replayed``, ``refused``,          Not included. The read returns the value
+``retried``, ``full_waits``         before that edge, and the event shows in the
+                                    next read.
+==================================  ===============================================
 
 Refusals
 ~~~~~~~~
@@ -274,7 +301,7 @@ Refusals
 A packet is refused (status 7, ``refused`` incremented, no other effect) when:
 
 - its kind is not 1, 2 or 3;
-- it reads or writes an index above 6, or writes index 3 to 6;
+- it reads or writes an index above 8, or writes index 3 to 8;
 - it writes a seed while the table is on;
 - it writes ``control`` while the table is on with slice bits that differ from
   the current ones (only bit 0 may change while the table is on);
@@ -480,8 +507,19 @@ Obligations of the neighbours
 Version
 -------
 
-This is version 1.0 of the specification, which release 1.0 of the design
-implements.
+This is version 1.1 of the specification, which release 1.1 of the design
+implements. Release 1.1 is made as an ECO on the layouts of release 1.0.
+
+=======  ==================================================================
+Version  Changes
+=======  ==================================================================
+1.0      First release.
+1.1      Adds the read-only counters ``retried`` (index 7) and
+         ``full_waits`` (index 8). A packet that reads or writes an index
+         above 8, or writes index 3 to 8, is refused (above 6, and 3 to 6,
+         in 1.0). States what a counter read returns when an event of that
+         counter is counted on the same edge.
+=======  ==================================================================
 
 RTL freeze
 ----------
