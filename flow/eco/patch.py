@@ -152,7 +152,10 @@ class Miter:
             self.clauses.append([-out] + literals)
         return out
 
-    def net(self, design, net, cut=None):
+    def net(self, design, net, cut=None, stop=None):
+        """Variable of a net. cut maps a net to a net of cut.design that
+        stands in for it; a net in stop is a free variable, which keeps a
+        proof sound (it then holds for every value there) but may lose it."""
         net = design.resolve(net)
         stack = [net]
         known = self.nets.setdefault(design.name, {})
@@ -161,9 +164,14 @@ class Miter:
             if current in known:
                 stack.pop()
                 continue
+            if stop is not None and current in stop and current != net:
+                known[current] = self.leaves.setdefault(("free", design.name, current), self.variable())
+                stack.pop()
+                continue
             if cut is not None:
                 routed = cut(current)
                 if routed is not None:
+                    cut.used.add(routed)
                     known[current] = self.net(cut.design, routed)
                     stack.pop()
                     continue
@@ -193,6 +201,10 @@ class Miter:
 
 PARSED = {}
 PROOF_SECONDS = 10
+# Routed nets of equal value that are tried for one net of the changed logic
+MAX_CANDIDATES = 16
+CANDIDATE_PROOFS = 2
+CANDIDATE_SECONDS = 3
 
 
 def parse_cached(function):
@@ -201,13 +213,13 @@ def parse_cached(function):
     return PARSED[function]
 
 
-def prove_equal(miter, first, second, solver):
+def prove_equal(miter, first, second, solver, seconds=PROOF_SECONDS):
     miter.clauses.append([first, second])
     miter.clauses.append([-first, -second])
     text = f"p cnf {miter.count} {len(miter.clauses)}\n" + "".join(
         " ".join(map(str, clause)) + " 0\n" for clause in miter.clauses)
-    result = subprocess.run([solver, "-dimacs", f"-T:{PROOF_SECONDS}", "-in"], input=text, capture_output=True,
-                            text=True, timeout=PROOF_SECONDS + 60)
+    result = subprocess.run([solver, "-dimacs", f"-T:{seconds}", "-in"], input=text, capture_output=True,
+                            text=True, timeout=seconds + 60)
     answer = result.stdout.strip().splitlines()[0] if result.stdout.strip() else ""
     if answer == "s UNSATISFIABLE":
         return True
@@ -511,6 +523,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--rebuild-undecided", action="store_true",
+                        help="rebuild endpoints whose proof is undecided, rather than keep them as routed")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -585,9 +599,197 @@ def main():
         nets = pins[name]
         return design.resolve(nets[len(nets) - 1 - bit])
 
+    # Canonical routed nets: a buffer's or an inverter pair's output stands
+    # for its source, and each canonical net lists the routed nets that carry
+    # its value
+    def repeater_input(design, net):
+        inst, pin = design.driver.get(net, (None, None))
+        if inst is None or inst == "port":
+            return None, False
+        master, pins = design.netlist.insts[inst]
+        cell = cells[master]
+        function = cell["pins"][pin][1] if pin in cell["pins"] else None
+        inputs = [name for name, (direction, _) in cell["pins"].items() if direction == "input"]
+        if cell["sequential"] or function is None or len(inputs) != 1 or inputs[0] not in pins:
+            return None, False
+        body = function.replace(" ", "")
+        if body.strip("()") == inputs[0]:
+            return design.resolve(pins[inputs[0]][0]), False
+        if body in (f"!{inputs[0]}", f"!({inputs[0]})", f"({inputs[0]})'", f"{inputs[0]}'"):
+            return design.resolve(pins[inputs[0]][0]), True
+        return None, False
+
+    canon = {}
+
+    def canonical(net):
+        net = old.resolve(net)
+        if net in canon:
+            return canon[net]
+        path = []
+        current = net
+        result = net
+        while True:
+            if current in canon:
+                result = canon[current]
+                break
+            source, inverting = repeater_input(old, current)
+            if source is None:
+                result = current
+                break
+            if inverting:
+                second, again = repeater_input(old, source)
+                if second is None or not again:
+                    result = current
+                    break
+                # the net between the two inverters carries the inverse,
+                # and stays its own
+                path.append(current)
+                current = second
+            else:
+                path.append(current)
+                current = source
+            if len(path) > 200:
+                break
+        for member in path:
+            canon[member] = result
+        canon[net] = result
+        return result
+
+    family = defaultdict(list)
+    for net in old.driver:
+        family[canonical(net)].append(net)
+
+    # Structural hash of the routed gates by function and canonical inputs
+    def gate_key(design, inst, pin, mapped):
+        master, pins = design.netlist.insts[inst]
+        cell = cells[master]
+        function = cell["pins"][pin][1]
+        inputs = []
+        for name, (direction, _) in sorted(cell["pins"].items()):
+            if direction == "input" and name in pins:
+                source = mapped(design.resolve(pins[name][0]))
+                if source is None:
+                    return None
+                inputs.append((name, source))
+        return (function.replace(" ", ""), tuple(inputs))
+
+    routed_gates = {}
+    for net, (inst, pin) in old.driver.items():
+        if inst == "port":
+            continue
+        master, pins = old.netlist.insts[inst]
+        cell = cells[master]
+        function = cell["pins"][pin][1] if pin in cell["pins"] else None
+        if cell["sequential"] or function is None:
+            continue
+        key = gate_key(old, inst, pin, canonical)
+        if key is not None:
+            routed_gates.setdefault(key, canonical(net))
+
+    # Find, from the leaves up, the routed net of each net of the changed
+    # synthesis: by cone structure, by the structural hash on inputs already
+    # found, or among the routed nets of equal simulated value by a SAT proof
+    # whose cut points are the routed nets found for the net's inputs.
+    # Working upwards keeps each proof to a few gates, where a proof of a
+    # whole restructured XOR cone may not end.
+    equivalent = {}
+    proofs = [0, 0, 0]
+
+    def routed_cut(net):
+        return equivalent.get(net)
+
+    routed_cut.design = old
+    routed_cut.used = set()
+
+    def leaf_net(net):
+        inst, pin = new.driver.get(net, (None, None))
+        if inst is None:
+            return None
+        if inst == "port":
+            return old.resolve(pin) if pin in old.driver else None
+        if inst not in old.netlist.insts:
+            return None
+        master, pins = old.netlist.insts[inst]
+        if pin in pins:
+            return canonical(pins[pin][0])
+        return None
+
+    def inputs_of(net):
+        inst, pin = new.driver.get(net, (None, None))
+        if inst is None or inst == "port" or inst in added:
+            return []
+        master, pins = new.netlist.insts[inst]
+        cell = cells[master]
+        if cell["sequential"] or cell_is_macro(cell):
+            return []
+        return [new.resolve(pins[name][0]) for name, (direction, _) in cell["pins"].items()
+                if direction == "input" and name in pins]
+
+    def find_equivalents(roots):
+        order = []
+        seen = set()
+        stack = [(new.resolve(root), False) for root in roots]
+        while stack:
+            net, expanded = stack.pop()
+            if expanded:
+                order.append(net)
+                continue
+            if net in seen or net in equivalent:
+                continue
+            seen.add(net)
+            stack.append((net, True))
+            matches = by_cone.get(new_cone(net), [])
+            if matches:
+                equivalent[net] = canonical(matches[0])
+                continue
+            stack.extend((source, False) for source in inputs_of(net) if source not in seen)
+        for net in order:
+            if net in equivalent:
+                continue
+            inst, pin = new.driver.get(net, (None, None))
+            if inst is None or inst in added:
+                continue
+            if inst == "port" or not inputs_of(net):
+                found = leaf_net(net)
+                if found is not None:
+                    equivalent[net] = found
+                continue
+            master, pins = new.netlist.insts[inst]
+            source, inverting = repeater_input(new, net)
+            if source is not None and not inverting:
+                if source in equivalent:
+                    equivalent[net] = equivalent[source]
+                continue
+            key = gate_key(new, inst, pin, equivalent.get)
+            if key is not None and key in routed_gates:
+                equivalent[net] = routed_gates[key]
+                continue
+            candidates = by_value.get(new_value(net), [])
+            if not candidates or len(candidates) > MAX_CANDIDATES:
+                continue
+            for candidate in sorted({canonical(candidate) for candidate in candidates})[:CANDIDATE_PROOFS]:
+                miter = Miter()
+                proofs[0] += 1
+                if proofs[0] % 200 == 0:
+                    log(f"{proofs[0]} proofs of routed nets of equal value so far, {proofs[1]} held")
+                routed_cut.used = set()
+                mine = miter.net(new, net, routed_cut)
+                # The routed side stops at the nets that the changed side is
+                # cut at, so that each proof stays local
+                theirs = miter.net(old, candidate, stop=set(routed_cut.used))
+                proved = prove_equal(miter, mine, theirs, args.solver, CANDIDATE_SECONDS)
+                if proved is None:
+                    proofs[2] += 1
+                if proved:
+                    proofs[1] += 1
+                    equivalent[net] = candidate
+                    break
+
+    # Compare each endpoint of the changed synthesis with the routed one
     changed = []
     unproved = 0
     undecided = []
+    differing = []
     for inst, pin in endpoints:
         if inst in added:
             changed.append((inst, pin))
@@ -603,17 +805,36 @@ def main():
         if new_value(pin_net(new, inst, pin)) != old_value(routed_net):
             changed.append((inst, pin))
             continue
+        differing.append((inst, pin))
+    find_equivalents([pin_net(new, inst, pin) for inst, pin in differing])
+    log(f"{len(differing)} endpoints differ in structure alone; {proofs[0]} proofs of routed nets of equal value, "
+        f"{proofs[1]} held, {proofs[2]} undecided within {CANDIDATE_SECONDS} s")
+    by_hash = 0
+    for inst, pin in differing:
+        new_net = new.resolve(pin_net(new, inst, pin))
+        routed_net = canonical(pin_net(old, inst, pin))
+        if equivalent.get(new_net) == routed_net:
+            by_hash += 1
+            continue
         miter = Miter()
-        proved = prove_equal(miter, miter.net(new, pin_net(new, inst, pin)), miter.net(old, routed_net), args.solver)
+        proved = prove_equal(miter, miter.net(new, new_net, routed_cut), miter.net(old, routed_net), args.solver)
         if proved is None:
+            # Equal in simulation and undecided: kept as routed unless asked
+            # otherwise. The ECO's equivalence check proves every endpoint
+            # of the final netlist against the patched synthesis, and fails
+            # on one that this leaves wrong.
             undecided.append(f"{inst}/{pin}")
-        if not proved:
+            if args.rebuild_undecided:
+                changed.append((inst, pin))
+        elif not proved:
             changed.append((inst, pin))
-        if unproved % 500 == 0:
-            log(f"{unproved} endpoints proved so far")
+        else:
+            equivalent[new_net] = routed_net
     log(f"{len(endpoints)} endpoints compared, {len(added)} registers added, "
-        f"{unproved} existing endpoints differ in structure, {len(changed) - len(added)} of them in function "
-        f"or undecided within {PROOF_SECONDS} s ({len(undecided)}), which are rebuilt")
+        f"{unproved} existing endpoints differ in structure: {by_hash} match by structure on cut points, "
+        f"{len(changed) - len(added)} differ in function and are rebuilt; {len(undecided)} equal in simulation "
+        f"stay undecided within {PROOF_SECONDS} s and are "
+        f"{'rebuilt' if args.rebuild_undecided else 'kept as routed, for the equivalence check to decide'}")
 
     # Place hints
     config_places = [place for name, place in places.items() if name.startswith("u_spine.u_config.")]
@@ -633,6 +854,13 @@ def main():
         inst, _ = old.driver[net]
         return places.get(inst, config_center)
 
+    roots = [pin_net(new, inst, pin) for inst, pin in changed]
+    for inst in added:
+        roots.append(new.netlist.insts[inst][1]["D"][0])
+    find_equivalents(roots)
+    log(f"{proofs[0]} proofs of routed nets of equal value in all, {proofs[1]} held, {proofs[2]} undecided; "
+        f"{len(equivalent)} nets of the changed synthesis have a routed equivalent")
+
     def build(net, hint):
         net = new.resolve(net)
         if net in made:
@@ -642,19 +870,11 @@ def main():
             made[net] = f"eco_q_{len(made)}"
             new_nets.add(made[net])
             return made[net]
-        candidates = by_cone.get(new_cone(net), [])
-        if candidates:
-            choice = min(candidates, key=lambda candidate: (distance(routed_place(candidate), hint), candidate))
+        found = equivalent.get(net)
+        if found is not None:
+            choice = min(family.get(found, [found]), key=lambda candidate: (distance(routed_place(candidate), hint), candidate))
             made[net] = choice
             return choice
-        candidates = sorted(by_value.get(new_value(net), []),
-                            key=lambda candidate: (distance(routed_place(candidate), hint), candidate))
-        for candidate in candidates[:3]:
-            miter = Miter()
-            proofs[0] += 1
-            if prove_equal(miter, miter.net(new, net, routed_cut), miter.net(old, candidate), args.solver) is True:
-                made[net] = candidate
-                return candidate
         if inst is None or inst == "port":
             sys.exit(f"eco patch: net {net} has no driver that can be copied")
         master, pins = new.netlist.insts[inst]
@@ -674,13 +894,6 @@ def main():
                 connections[in_pin] = build(pins[in_pin][0], hint)
         return made[net]
 
-    proofs = [0]
-
-    def routed_cut(net):
-        routed = made.get(net)
-        return routed if routed in old.driver else None
-
-    routed_cut.design = old
     rewired = []
     for inst, pin in changed:
         hint = places.get(inst, config_center)
@@ -811,7 +1024,6 @@ def main():
     }
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=2)
-    log(f"{proofs[0]} proofs of reused nets")
     log(f"{len(new_cells)} cells to add ({len(added)} registers), {len(dead)} to remove, "
         f"{len(rewired)} endpoints to rewire, {summary['routed_nets_loaded']} routed nets gain loads")
     for inst, pin, _, _ in rewired[:20]:
