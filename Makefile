@@ -241,6 +241,7 @@ include flow/checks/scan.mk
 include flow/checks/ir.mk
 include model/model.mk
 include eco/eco.mk
+include flow/eco/layout.mk
 
 # Pictures of the final slice and top for the documents, from their GDS
 .PHONY: images

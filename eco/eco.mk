@@ -51,5 +51,9 @@ ECO_RTL_FILES = $(ECO_SOURCE)/rtl/eot_clock_gate.sv \
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
 
+# The ECO's own synthesis script adds one setting to the top's (see it).
+ECO_SYNTH_SCRIPT := tools/synth_eco.tcl
+
 eco-synth: eco-source
-	@$(MAKE) --no-print-directory TOP=$(ECO) TOP_RTL_FILES="$(ECO_RTL_FILES)" $(ECO)/synth/$(TOP_DESIGN).v
+	@$(MAKE) --no-print-directory TOP=$(ECO) TOP_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SCRIPT="$(ECO_SYNTH_SCRIPT)" SYNTH_EXTRA_INPUTS=tools/synth.tcl \
+	  $(ECO)/synth/$(TOP_DESIGN).v

@@ -48,5 +48,11 @@ step top-flat-ir make top-flat-ir
 # Show each own check failing on faulty inputs
 step own-faults make own-faults scan-faults flat-ir-faults
 
+# Release 1.1: the functional ECO on the released top, its sign-off against
+# its start and goals, then the top's own checks on the ECO layout
+step eco-build make eco-final
+step eco-signoff make eco-signoff
+step eco-checks make eco-checks
+
 echo "$passed passed, $failed failed${misses:+: ${misses[*]}}"
 test $failed -eq 0

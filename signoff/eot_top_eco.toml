@@ -7,13 +7,14 @@ design = "$eco_source/design.json"
 [vars]
 eco_source = "build/eco/src"
 eco_build = "build/eco"
-eco_layout = "build/eco/layout"
+eco_layout = "build/eco/top"
+top_build = "build/eot_top"
 slice_views = "build/eot_slice/views"
 slice_report = "build/signoff/eot_slice/report.json"
 
 [files]
 synth = "$eco_build/synth/eot_top.v"
-def = "$eco_layout/eco_final.def"
+def = "$eco_layout/11_final.def"
 gds = "$eco_layout/eot_top.gds"
 
 [[mode]]
@@ -47,5 +48,33 @@ stage = "layout"
 reason = "the spine's flops are swapped for scan flops after the floorplan and stitched, with the slices' chains, after global placement"
 
 # ECO start and goals
-# The [frozen] table, naming the 1.0 layout as its start, and the ECO's own
-# [[goal]] entries follow here, once the physical ECO stage is written.
+# The start is the released 1.0 top. Ports, pins, pin order and outline stay,
+# so the abstract is the 1.0 one, and the clock tree keeps its cells, places
+# and sinks; the new counters' registers are new sinks of existing leaves.
+# Kinds not kept: netlist and logic, which the patch changes by design;
+# placement, which counts the 258 released cells that the patch removes as
+# its logic replaces them (every other released cell is locked while the new
+# cells are placed, and the goal on cells_moved below holds them); and
+# base_layers, since the new cells take sites in the rows and the fill
+# around them is placed again.
+[frozen]
+start = "$top_build/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_spine.u_config.retried*", "u_spine.u_config.full_waits*"]
+reason = "the 64 registers of the counters retried and full_waits are new sinks of existing clock leaves"
+
+# Goals from the change's size, set before the first layout run: the patch
+# adds 707 cells (64 registers) and rewires 164 endpoints; repair may add a
+# few hold buffers and swap thresholds in place. About 1,440 nets touch a
+# new, removed or rewired cell or a scan or clock pin of a new register.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

@@ -40,9 +40,29 @@ $(TOP_VIEWS)/eot_slice_slow_budget.lib: $(TOP_SLICE_LIB) flow/top/budget_view.py
 $(TOP_VIEWS)/eot_slice_fast_budget.lib: $(TOP_SLICE_FAST_LIB) flow/top/budget_view.py sdc/eot_slice_func.sdc
 	@$(TOP_BUDGET_VIEW) --view $< --out $@
 
+# Clock tree, repair and routing, at the slow and fast corners
+# Each corner reads the slice's budget view of that corner, so the slices'
+# Liberty goes with the cells' of its corner and not with the other macros.
+TOP_CORNER_ENV = CORNERS="$(TOP_CORNERS)" MACRO_LIB_FILES= \
+  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_BUDGET_LIB)" \
+  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TOP_SLICE_FAST_BUDGET_LIB)" \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CTS_ENV = $(TOP_CORNER_ENV) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
+  SLICE_SLOW_VIEW=$(TOP_SLICE_LIB)
+TOP_SHIFT_SDC := sdc/eot_top_shift.sdc
+
+# The ECO and the final reports time the slices by their actual views, as
+# sign-off does.
+TOP_VIEW_ENV = $(TOP_CORNER_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_LIB)" \
+  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TOP_SLICE_FAST_LIB)"
+
+# The ECO gives its own final database in a folder laid out as a top's, and
+# runs the rules below from the final database on (TOP_FINAL_GIVEN=1), with
+# no synthesis or layout stage of the top.
+ifeq ($(TOP_FINAL_GIVEN),)
 # Synthesis, with the slice as a timed black box
 $(TOP_STAMPS)/synth.stamp: FORCE $(TOP_SLICE_BUDGET_LIB) $(TOP_SLICE_LEF)
-	@$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) flow/top/config.mk \
+	@$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS) flow/top/config.mk \
 	  $(TOP_SLICE_BUDGET_LIB) $(SLOW_LIB_FILES) --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)"
 
 $(TOP)/synth/$(TOP_DESIGN).v: THREADS := $(TOP_THREADS)
@@ -75,22 +95,6 @@ $(eval $(call top_stage,4_global_place,flow/top/global_place.tcl,$(TOP)/3_scan_s
 $(eval $(call top_stage,5_scan_stitch,flow/top/scan_stitch.tcl,$(TOP)/4_global_place.odb,,4_global_place))
 $(eval $(call top_stage,6_place,flow/top/detail_place.tcl,$(TOP)/5_scan_stitch.odb,,5_scan_stitch))
 
-# Clock tree, repair and routing, at the slow and fast corners
-# Each corner reads the slice's budget view of that corner, so the slices'
-# Liberty goes with the cells' of its corner and not with the other macros.
-TOP_CORNER_ENV = CORNERS="$(TOP_CORNERS)" MACRO_LIB_FILES= \
-  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_BUDGET_LIB)" \
-  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TOP_SLICE_FAST_BUDGET_LIB)" \
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
-TOP_CTS_ENV = $(TOP_CORNER_ENV) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
-  SLICE_SLOW_VIEW=$(TOP_SLICE_LIB)
-TOP_SHIFT_SDC := sdc/eot_top_shift.sdc
-
-# The ECO and the final reports time the slices by their actual views, as
-# sign-off does.
-TOP_VIEW_ENV = $(TOP_CORNER_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_LIB)" \
-  FAST_LIB_FILES="$(FAST_LIB_FILES) $(TOP_SLICE_FAST_LIB)"
-
 $(eval $(call top_stage,7_cts,flow/top/cts.tcl,$(TOP)/6_place.odb,flow/scan/reorder.tcl $(TOP_SLICE_FAST_BUDGET_LIB) $(FAST_LIB_FILES),6_place,$(TOP_CTS_ENV)))
 $(eval $(call top_stage,8_scan_hold,flow/top/scan_hold.tcl,$(TOP)/7_cts.odb,$(TOP_SHIFT_SDC),7_cts,\
   $(TOP_CORNER_ENV) SDC_FILE=$(TOP_SHIFT_SDC)))
@@ -99,6 +103,8 @@ $(eval $(call top_stage,10_route,flow/top/detail_route.tcl,$(TOP)/9_global_route
 $(eval $(call top_stage,10_eco,flow/top/eco.tcl,$(TOP)/10_route.odb,$(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB),10_route,$(TOP_VIEW_ENV) SPEF=$(TOP)/10_route.spef))
 $(TOP)/10_eco.odb: $(TOP)/10_route.spef
 $(eval $(call top_stage,11_final,flow/top/final.tcl,$(TOP)/10_eco.odb,,10_eco,FILL_CELLS="$(FILL_CELLS)"))
+
+endif
 
 # Timing after placement
 $(TOP_REPORTS)/6_place_timing.rpt: THREADS := $(TOP_THREADS)
