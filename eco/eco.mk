@@ -55,5 +55,5 @@ eco-source: $(ECO_SOURCE)/design.json
 ECO_SYNTH_SCRIPT := tools/synth_eco.tcl
 
 eco-synth: eco-source
-	@$(MAKE) --no-print-directory TOP=$(ECO) TOP_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SCRIPT="$(ECO_SYNTH_SCRIPT)" SYNTH_EXTRA_INPUTS=tools/synth.tcl \
+	@$(MAKE) --no-print-directory TOP=$(ECO) TOP_RTL_FILES="$(ECO_RTL_FILES)" TOP_SYNTH_SCRIPT="$(ECO_SYNTH_SCRIPT)" TOP_SYNTH_INPUTS=$(SYNTH_SCRIPT) \
 	  $(ECO)/synth/$(TOP_DESIGN).v

@@ -61,15 +61,19 @@ TOP_VIEW_ENV = $(TOP_CORNER_ENV) SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TOP_SLICE_L
 # no synthesis or layout stage of the top.
 ifeq ($(TOP_FINAL_GIVEN),)
 # Synthesis, with the slice as a timed black box
+# The ECO gives a script of its own, with the inputs that it reads, for the
+# top alone.
+TOP_SYNTH_SCRIPT ?= $(SYNTH_SCRIPT)
+TOP_SYNTH_INPUTS ?=
 $(TOP_STAMPS)/synth.stamp: FORCE $(TOP_SLICE_BUDGET_LIB) $(TOP_SLICE_LEF)
-	@$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS) flow/top/config.mk \
+	@$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_SYNTH_SCRIPT) $(TOP_SYNTH_INPUTS) flow/top/config.mk \
 	  $(TOP_SLICE_BUDGET_LIB) $(SLOW_LIB_FILES) --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)"
 
 $(TOP)/synth/$(TOP_DESIGN).v: THREADS := $(TOP_THREADS)
 $(TOP)/synth/$(TOP_DESIGN).v: $(TOP_STAMPS)/synth.stamp
 	@mkdir -p $(@D) $(TOP_LOGS)
 	@echo "synthesis: $(TOP_DESIGN)"
-	@$(TOP_ENV) RESULTS_DIR=$(@D) RTL_FILES="$(TOP_RTL_FILES)" $(SYNTH) > $(TOP_LOGS)/1_synth.log 2>&1 \
+	@$(TOP_ENV) RESULTS_DIR=$(@D) RTL_FILES="$(TOP_RTL_FILES)" $(SYNTH_TOOL) $(TOP_SYNTH_SCRIPT) > $(TOP_LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
 	@grep -h "cells\|area\|slack" $(@D)/synth_results.txt | head -8
 
