@@ -524,8 +524,14 @@ Version  Changes
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``12b65ea``, the last change to ``rtl/``, which
-keeps the slice's assertions off until its ``rst_n`` pin has been sampled low.
-This document describes that RTL. After the freeze, a change to ``rtl/`` or
-to this document needs a reason from a sign-off report, a review or a failing
-test, and its commit names that reason.
+The RTL of release 1.0 was frozen at commit ``12b65ea``, the last change to
+``rtl/``, which keeps the slice's assertions off until its ``rst_n`` pin has
+been sampled low. ``rtl/`` still holds that RTL unchanged, so release 1.0
+rebuilds from it. Release 1.1 is ``rtl/`` with ``eco/rtl.patch`` applied. The
+patch touches the register block, the completion path and the spine's wiring
+only, and its counters count their events as enables, not as carries into
+their adders, so that the ECO's logic meets timing. This document describes
+the patched RTL; section Version lists what differs from 1.0. After the
+freeze, a change to ``rtl/``, to ``eco/rtl.patch`` or to this document needs
+a reason from a sign-off report, a review or a failing test, and its commit
+names that reason.

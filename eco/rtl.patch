@@ -58,7 +58,7 @@ diff -ru a/rtl/eot_config.sv b/rtl/eot_config.sv
        default: read_data = '0;
      endcase
    end
-@@ -150,12 +156,16 @@
+@@ -150,12 +156,21 @@
        replayed <= '0;
        unmatched <= '0;
        refusals <= '0;
@@ -69,9 +69,15 @@ diff -ru a/rtl/eot_config.sv b/rtl/eot_config.sv
        absorbed <= absorbed + 32'(absorbed_step);
        replayed <= replayed + 32'(replayed_events);
        unmatched <= unmatched + 32'(unmatched_step);
-       refusals <= refusals + 32'(refuse_kind | (execute && refused));
-+      retried <= retried + 32'(retried_event);
-+      full_waits <= full_waits + 32'(full_wait_event);
+-      refusals <= refusals + 32'(refuse_kind | (execute && refused));
++      // The late events enable the counters rather than enter the adders
++      // as a carry, so that synthesis keeps each event off the carry chain
++      if (refuse_kind | (execute && refused))
++        refusals <= refusals + 32'd1;
++      if (retried_event)
++        retried <= retried + 32'd1;
++      if (full_wait_event)
++        full_waits <= full_waits + 32'd1;
      end
    end
  
