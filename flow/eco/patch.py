@@ -533,7 +533,31 @@ def main():
     log(f"{len(cells)} cells read from {len(args.liberty)} libraries")
     old = Design(Netlist(args.old), cells, "routed")
     base = Design(Netlist(args.base), cells, "base")
-    new = Design(Netlist(args.new), cells, "changed")
+    new_netlist = Netlist(args.new)
+
+    # A register keeps its routed name where synthesis only changed the
+    # suffix that names its kind (a counter that now has an enable turns
+    # from $_SDFF_PP0_ to $_SDFFE_PP0P_)
+    def register_base(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    routed_registers = {}
+    for inst, (master, _) in old.netlist.insts.items():
+        if master in cells and cells[master]["sequential"]:
+            routed_registers.setdefault(register_base(inst), []).append(inst)
+    renamed = {}
+    for inst, (master, _) in list(new_netlist.insts.items()):
+        if inst in old.netlist.insts or master not in cells or not cells[master]["sequential"]:
+            continue
+        matches = routed_registers.get(register_base(inst), [])
+        if len(matches) == 1 and matches[0] not in new_netlist.insts:
+            renamed[inst] = matches[0]
+    for inst, routed in renamed.items():
+        new_netlist.insts[routed] = new_netlist.insts.pop(inst)
+    if renamed:
+        log(f"{len(renamed)} registers of the changed synthesis take their routed names, "
+            f"such as {sorted(renamed.items())[0]}")
+    new = Design(new_netlist, cells, "changed")
     log(f"routed netlist {len(old.netlist.insts)} cells, its synthesis {len(base.netlist.insts)}, "
         f"changed synthesis {len(new.netlist.insts)}")
     places = read_places(args.old_def)
