@@ -51,6 +51,10 @@ step own-faults make own-faults scan-faults flat-ir-faults
 # Release 1.1: the functional ECO on the released top, its sign-off against
 # its start and goals, then the top's own checks on the ECO layout
 step eco-build make eco-final
+# Counter wrap of the patched register block, and the test failing on a
+# register block that wraps wrong
+step eco-wrap bash tools/run_config_wrap.sh
+step eco-wrap-fault bash -c 'out=$(bash tools/run_config_wrap.sh +fault=wrong_wrap 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  retried read" <<< "$out"'
 step eco-signoff make eco-signoff
 step eco-checks make eco-checks
 

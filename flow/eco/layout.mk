@@ -87,6 +87,16 @@ eco-layout: $(ECO_LAYOUT)/11_final.odb
 # Reports, flat timing and GDS of the ECO top
 eco-final: eco-layout
 	@$(ECO_TOP_MAKE) top-final-timing top-gds top-flat $(ECO_LAYOUT_REPORTS)/scan_chains_final.txt
+	@$(MAKE) --no-print-directory $(ECO_LAYOUT_REPORTS)/eco_timing.txt
+
+# The new registers' insertion delay against their leaves' released
+# registers, and the worst paths through the changed logic
+$(ECO_LAYOUT_REPORTS)/eco_timing.txt: THREADS := $(TOP_THREADS)
+$(ECO_LAYOUT_REPORTS)/eco_timing.txt: $(ECO_LAYOUT)/11_final.spef flow/eco/report.tcl $(ECO_PATCH)
+	@$(ECO_ENV) $(TOP_VIEW_ENV) SPEF=$(ECO_LAYOUT)/11_final.spef INPUT=$(ECO_LAYOUT)/11_final.odb PATCH=$(ECO_PATCH) \
+	  CLOCKING=$(ECO_LAYOUT_REPORTS)/eco_clocking.txt OUTPUT=$@ $(PNR) flow/eco/report.tcl \
+	  > $(ECO_LAYOUT_LOGS)/eco_timing.log 2>&1 || { tail -20 $(ECO_LAYOUT_LOGS)/eco_timing.log; exit 1; }
+	@cat $@
 
 # Sign-off of the ECO top against its start and goals
 eco-signoff: eco-final
@@ -104,8 +114,39 @@ eco-release: eco-final
 	  -D slice_views=$(TOP_SLICE_VIEWS) -D slice_report=$(SLICE_SIGNOFF_OUT)/report.json \
 	  --out $(BUILD)/signoff_release/$(TOP_DESIGN)_eco
 
-# The top's own checks on the ECO top: SLVT share, flat budgets, scan shift
-# and flat drop (after eco-signoff, whose power it reads)
+# The top's own checks on the ECO top: SLVT share, flat budgets, scan shift,
+# flat drop (after eco-signoff, whose power it reads), and the floorplan and
+# scan check of the top on the ECO's final layout and traced chains
 eco-checks: eco-final
 	@$(ECO_TOP_MAKE) top-vt top-flat-check top-scan top-flat-ir
+	$(OPENROAD) -python -no_init -exit flow/checks/check_top.py \
+	  --config flow/top/config.mk --pins $(TOP_PIN_FILE) \
+	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(TOP_SLICE_LEF) \
+	  --floorplan $(TOP)/3_scan_swap.def --placed $(ECO_LAYOUT)/11_final.def \
+	  --chains $(ECO_LAYOUT_REPORTS)/scan_chains_final.txt
 endif
+
+# Hand-off of release 1.1 from the ECO top, its read-back, and a compare of
+# its abstract's outline and pins with release 1.0's hand-off
+ECO_HANDOFF ?= $(ECO)/handoff
+ECO_HANDOFF_RUN ?= unnamed
+ECO_LEF_COMPARE = python3 flow/handoff/lef_compare.py --macro $(TOP_DESIGN) \
+  --reference $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
+
+.PHONY: eco-handoff eco-handoff-faults
+eco-handoff: eco-final
+	@$(ECO_TOP_MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_RUN=$(ECO_HANDOFF_RUN) handoff handoff-check
+	$(ECO_LEF_COMPARE) --candidate $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
+
+# The compare fails on copies of the 1.1 abstract with a pin moved and with
+# a pin taken out
+eco-handoff-faults:
+	@mkdir -p $(ECO)/compare_faults
+	awk 'f==0 && /^ *RECT /{sub(/RECT +/, "RECT 1"); f=1} {print}' \
+	  $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef > $(ECO)/compare_faults/moved.lef
+	awk '/^  PIN scan_in\[0\]$$/{skip=1} !skip{print} skip && /^  END scan_in\[0\]$$/{skip=0}' \
+	  $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef > $(ECO)/compare_faults/missing.lef
+	$(ECO_LEF_COMPARE) --candidate $(ECO)/compare_faults/moved.lef > $(ECO)/compare_faults/moved.txt; \
+	  test $$? -eq 1 && grep "^FAIL pins changed: 1," $(ECO)/compare_faults/moved.txt
+	$(ECO_LEF_COMPARE) --candidate $(ECO)/compare_faults/missing.lef > $(ECO)/compare_faults/missing.txt; \
+	  test $$? -eq 1 && grep "^FAIL pins missing: 1, such as scan_in\[0\]" $(ECO)/compare_faults/missing.txt
