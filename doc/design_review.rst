@@ -279,3 +279,66 @@ the requirements and the plan.
      - A hop across leaves is priced as 4 um of wire, so no long hop is
        chosen, and setup is repaired after the reordering.
      - Runs ``slice-route-12`` and ``top-route-9``
+
+Change review of release 1.1
+----------------------------
+
+The request for release 1.1 was reviewed by one pass. The reviewer was given
+the requirements, the released specification and plan, and the request. Each
+row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - All 64 new registers go on one scan chain, which then has 2,505 spine
+       flops against 2,441 on the others. The chain check fails, and the
+       chip's patterns shift that chain by the wrong length.
+     - Serious
+     - The ECO stage splits the new registers over the four chains in
+       groups of 16, an even count, so each chain keeps its polarity. Each
+       chain then has 2,457 spine flops.
+     - ``make eco-checks``: the top's floorplan and scan check on the ECO
+       layout, and the scan shift through every traced chain
+   * - E2
+     - The ECO top meets the command's listed drop fault under a
+       configuration name that the row ``eot_top:ir`` does not match.
+       ``--release`` admits nothing open.
+     - Moderate
+     - ``signoff/pending`` gives ``eot_top_eco:ir`` a 'tool:' row with the
+       ECO's own figures. The flat drop check on the ECO layout stands in
+       for it.
+     - ``make eco-signoff``, ``make eco-checks`` (flat drop), record
+       ``runs/eco-1.rst``
+   * - E3
+     - A wrap of a 32-bit counter at the top takes some 10^10 cycles.
+     - Minor
+     - The wrap is tested in a module test of the patched register block,
+       with the counter preset, and is listed as not covered by the top
+       bench.
+     - ``tools/run_config_wrap.sh`` and its ``+fault=wrong_wrap`` case, in
+       CI
+   * - E4
+     - The first definition of ``retried`` counted an absorbed duplicate
+       twice, and missed a probe miss that is answered after probe mode has
+       ended.
+     - Serious
+     - ``retried`` counts one per status-5 response when it is queued
+       north, whether or not probe mode has ended by then. An absorbed
+       duplicate shares that response.
+     - The interface specification, section Registers; the directed runs
+       of ``eco/bench.patch``
+   * - E5
+     - CI would not run the shipped 1.1 design.
+     - Moderate
+     - CI applies ``eco/`` to a copy, synthesizes it, and runs the ECO
+       configuration's function checks and early check. It also runs the
+       wrap test.
+     - ``tests/ci.sh`` steps ``eco-synth``, ``eco-function``, ``eco-early``,
+       ``eco-wrap`` and ``eco-wrap-fault``
