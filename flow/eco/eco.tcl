@@ -227,12 +227,40 @@ foreach inst $registers {
   }
   lassign $best other point clock enable
   [eco_iterm $inst CLK] connect $clock
-  [eco_iterm $inst SE] connect $enable
   eco_touch $clock
-  eco_touch $enable
   dict incr leaf_loads [$clock getName]
   lappend clocking [list [$inst getName] [$clock getName] [$other getName] [micron $best_distance]]
 }
+
+# Scan enable: each new register takes the enable net of its nearest spine
+# register whose net has taken fewer than ECO_ENABLE_LOADS new registers.
+# The enable tree was repaired to the slew limit, so a net that took the
+# new registers of a whole clock leaf went over it (0.3212 ns at 85 pins
+# against 0.32).
+set enable_limit $::env(ECO_ENABLE_LOADS)
+set enable_loads [dict create]
+foreach inst $registers {
+  set here [scan_center $inst]
+  set best {}
+  set best_distance 0
+  foreach neighbour $neighbours {
+    lassign $neighbour other point clock enable
+    set name [$enable getName]
+    if {[dict exists $enable_loads $name] && [dict get $enable_loads $name] >= $enable_limit} continue
+    set distance [scan_distance $here $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $enable
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan enable net left for [$inst getName]"
+  }
+  [eco_iterm $inst SE] connect $best
+  eco_touch $best
+  dict incr enable_loads [$best getName]
+}
+puts "eco scan enable: [llength $registers] registers on [dict size $enable_loads] enable nets"
 set out [open $reports/eco_clocking.txt w]
 puts $out "# register leaf neighbour distance_um"
 foreach entry $clocking {

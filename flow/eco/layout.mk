@@ -20,8 +20,9 @@ ECO_LAYOUT_LOGS := $(ECO_LAYOUT)/logs
 ECO_LAYOUT_REPORTS := $(ECO_LAYOUT)/reports
 ECO_PATCH := $(ECO_LAYOUT)/patch.tcl
 
-# New registers that one clock leaf may take
+# New registers that one clock leaf and one scan enable net may take
 ECO_LEAF_LOADS := 4
+ECO_ENABLE_LOADS := 1
 
 ECO_SYNTH := $(ECO)/synth/$(TOP_DESIGN).v
 ECO_ENV = $(TOP_ENV) REPORTS_DIR=$(ECO_LAYOUT_REPORTS)
@@ -68,7 +69,7 @@ $(ECO_LAYOUT)/$(1).spef: $(ECO_LAYOUT)/$(1).odb flow/top/extract.tcl
 endef
 
 $(eval $(call eco_stage,1_edit,flow/eco/eco.tcl,$(ECO_START).odb,flow/scan/reorder.tcl $(ECO_PATCH),$(ECO_LAYOUT_STAMPS)/patch.stamp,\
-  PATCH=$(ECO_PATCH) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS)))
+  PATCH=$(ECO_PATCH) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_ENABLE_LOADS=$(ECO_ENABLE_LOADS)))
 $(eval $(call eco_extract,1_edit))
 $(eval $(call eco_stage,2_repair,flow/eco/repair.tcl,$(ECO_LAYOUT)/1_edit.odb,$(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(ECO_LAYOUT)/1_edit.spef,\
   $(ECO_LAYOUT_STAMPS)/1_edit.stamp,$(TOP_VIEW_ENV) SPEF=$(ECO_LAYOUT)/1_edit.spef))
