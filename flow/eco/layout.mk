@@ -151,3 +151,9 @@ eco-handoff-faults:
 	  test $$? -eq 1 && grep "^FAIL pins changed: 1," $(ECO)/compare_faults/moved.txt
 	$(ECO_LEF_COMPARE) --candidate $(ECO)/compare_faults/missing.lef > $(ECO)/compare_faults/missing.txt; \
 	  test $$? -eq 1 && grep "^FAIL pins missing: 1, such as scan_in\[0\]" $(ECO)/compare_faults/missing.txt
+
+# Picture of the ECO: new cells red, removed released cells blue
+.PHONY: eco-image
+eco-image: $(ECO_LAYOUT)/11_final.odb
+	START=$(ECO_START).def FINAL=$(ECO_LAYOUT)/11_final.def LEF_FILES="$(CELL_LEF_FILES) $(TOP_SLICE_LEF)" \
+	  OUTPUT=doc/images/eot_top_eco.png WIDTH=1600 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco/image.py
