@@ -24,6 +24,35 @@ the final sign-off runs are collected in section What was run. Timing rests
 on the SRAMs' typical-only view, derated by 10%, so every timing figure on a
 path through an SRAM is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 (record ``runs/eco-1.rst``) is a functional ECO on the routed
+top of release 1.0. The slices are unchanged: the same GDS, LEF and timing
+views as in 1.0. For the chip, this changes:
+
+- **Register map.** Index 7 is ``retried`` and index 8 is ``full_waits``,
+  both read-only 32-bit counters. A configuration packet that reads or
+  writes an index above 8, or writes index 3 to 8, is refused. See the
+  interface specification, sections Registers and Version.
+- **Scan chains.** Each chain has 16 more spine flops: 2,457 in the spine
+  and 5,769 in all (2,441 and 5,753 in 1.0). Polarity is unchanged. The
+  order of the flops is in ``scan/eot_top_chains.txt`` of the 1.1 hand-off
+  (``build/eco/handoff``). Scan patterns made for 1.0 do not fit 1.1 and
+  must be generated again.
+- **Timing model.** The top's timing views, constraints, netlist and
+  parasitics come from the ECO database. Use the 1.1 hand-off's
+  ``eot_top_*.lib``. Its read-back held every port slack of the model within
+  15 ps of the full ECO top's (``make eco-handoff``).
+- **Abstract.** The 1.1 abstract is pin-compatible with 1.0. ``make
+  eco-handoff`` compares the two hand-offs' ``eot_top.lef`` and finds the
+  same outline (482.922 by 108.0 um) and all 631 pins with the same 923
+  shapes. The frozen check of the sign-off kept ports, pins, pin order,
+  outline and clock tree against the 1.0 layout.
+
+The figures in the rest of these notes are those of release 1.0 unless a
+line names release 1.1.
+
 Outline
 -------
 

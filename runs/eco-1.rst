@@ -1,0 +1,199 @@
+eco-1: release 1.1 as a functional ECO on the released top
+==========================================================
+
+Release 1.1 adds the read-only counters ``retried`` and ``full_waits`` and
+the new refusal rule (interface specification, section Version). It is made
+as an ECO on the routed top of release 1.0 (run ``top-route-9``). The slices
+are not touched: the top reads the same slice GDS, LEF and Liberty as
+release 1.0, one layout for all four instances. The layout has no spare
+cells, so this is an all-layer ECO: new cells take free sites in the rows,
+and the router may change any routing layer.
+
+The run was built with ``make eco-final`` on this machine, with the top's
+four threads (``TOP_THREADS``) for every layout stage. Release 1.0 was rebuilt
+first. Its slice and top DEFs, slice views and LEF were byte-identical to the
+inputs of the 1.0 sign-off runs.
+
+Flow
+----
+
+=====================  =====================================================
+Stage                  What it does
+=====================  =====================================================
+``eco-source``         Copies ``rtl/``, ``tb/`` and the rest to
+                       ``build/eco/src`` and applies ``eco/*.patch``
+``eco-synth``          Synthesizes the patched RTL with the top's rule and
+                       ``tools/synth_eco.tcl``
+``patch``              ``flow/eco/patch.py`` compares the released routed
+                       netlist with the patched synthesis, endpoint by
+                       endpoint, and writes the cells to add, the cells to
+                       remove and the endpoints to rewire
+``1_edit``             ``flow/eco/eco.tcl`` makes the edits on
+                       ``build/eot_top/11_final.odb``, places the new cells,
+                       clocks them, puts them on the scan chains, and routes
+                       the touched nets incrementally
+``2_repair``           ``flow/eco/repair.tcl``: threshold swaps, then sizes,
+                       then hold padding, with the unchanged cells locked
+``11_final``           Fill (the top's ``final.tcl``)
+=====================  =====================================================
+
+The top's own rules for final timing, GDS, flat timing, chain tracing,
+checks and hand-off run on ``build/eco/top`` (``TOP_FINAL_GIVEN=1``).
+
+The patch
+---------
+
+.. code-block:: text
+
+   eco patch: 10939 endpoints compared, 64 registers added, 5077 existing endpoints
+     differ in structure: 4495 match by structure on cut points, 164 differ in function
+     and are rebuilt; 60 equal in simulation stay undecided within 10 s and are kept as
+     routed, for the equivalence check to decide
+   eco patch: 844 cells to add (64 registers), 253 to remove, 164 endpoints to rewire,
+     426 routed nets gain loads
+
+The 164 rebuilt endpoints are the 32 ``refusals`` registers and the 132 read
+data bits of the own queue's four entries, which carry the new read cases
+and the new refusal flag. The equivalence check of the sign-off run below
+proved all 60 undecided endpoints.
+
+Layout
+------
+
+.. code-block:: text
+
+   eco: 253 cells removed, 844 added (64 registers), 164 endpoints rewired
+   eco placed: 844 cells, 4.7 um from their hints on average, 16.2 um at most
+   eco scan enable: 64 registers on 64 enable nets
+   eco clocks: 64 registers on 17 leaves
+   eco scan: chain 0 takes 16 registers ahead of u_spine.u_config.seed_east[55]
+   eco scan: chain 1 takes 16 registers ahead of u_spine.u_response.g_landing[0].u_landing.count[1]
+   eco scan: chain 2 takes 16 registers ahead of u_spine.u_response.u_port.out_data[68]
+   eco scan: chain 3 takes 16 registers ahead of u_spine.u_completion.choice_east_set[7]
+   eco route: 1707 nets touched, 863 routed nets dropped
+   eco route: 0 violations, 0 antenna violations left
+   eco routed: slow wns -74.6 ps, tns -1633.4 ps, hold 13.7 ps
+   eco routed: fast wns 220.4 ps, hold 6.0 ps
+   eco sizes: slow wns 10.3 ps, tns 0.0 ps, hold 13.7 ps
+   eco repair: 62 cells resized, 75 moved, 0 added, 285 nets to route again
+   eco repair: 0 violations left
+
+Every released cell is locked while the new cells are placed, so only new
+cells move in the edit stage. The 75 moves are cells that the repair
+resized, legalized beside their old sites. Each chain now has 2,457 spine
+flops (2,441 in 1.0) and 5,769 flops in all. Each group of 16 is an even
+count, so the chain's polarity stays.
+
+Timing before and after
+-----------------------
+
+Final timing of the top, with the slices timed by their actual views:
+
+========  ======  ==============  =============  ==============  =============
+Mode      Corner  Setup 1.0 (ps)  Hold 1.0 (ps)  Setup 1.1 (ps)  Hold 1.1 (ps)
+========  ======  ==============  =============  ==============  =============
+func      slow    25.6            12.9           15.3            13.7
+func      fast    221.3           11.9           220.4           6.0
+shift     slow    4,344.1         12.9           4,305.2         13.7
+shift     fast    5,191.8         11.9           5,174.1         6.0
+========  ======  ==============  =============  ==============  =============
+
+Flat timing of both levels (the ECO top with the 1.0 slices' netlists and
+parasitics), 972 slice ports a mode and corner:
+
+========  ======  ==============  =============  ==============  =============
+Mode      Corner  Setup 1.0 (ps)  Hold 1.0 (ps)  Setup 1.1 (ps)  Hold 1.1 (ps)
+========  ======  ==============  =============  ==============  =============
+func      slow    25.3            11.7           **-4.1**        11.7
+func      fast    219.4           11.9           218.3           6.0
+shift     slow    4,318.3         11.7           4,277.0         11.7
+shift     fast    5,083.1         11.9           5,080.7         6.0
+========  ======  ==============  =============  ==============  =============
+
+No slice port misses its budget in any mode or corner. The flat functional
+setup at the slow corner misses by 4.1 ps (TNS -7.2 ps) on two top-level
+input paths that the ECO did not touch: ``s_cmp_data[83]`` to
+``u_spine.u_completion_port.head_data[83]`` and ``s_req_ready`` to the clock
+gate ``u_spine.u_south_port.u_out_gate``. The port delays count from the
+register whose clock arrival is nearest the mean (``at_mean_arrival`` of
+the sign-off's constraints). With the ECO's registers in the design, that
+register is now ``u_spine.u_config.retried[25]``, where in 1.0 it was
+``u_slice_e1/u_valid_table.valid[912]``. The inputs' launch time at the slow
+corner therefore moves from 562.2 ps to 595.0 ps. ``make top-flat-check``
+fails on this, and the miss stays open (see Open).
+
+The ECO's own logic (``build/eco/top/reports/eco_timing.txt``):
+
+.. code-block:: text
+
+   insertion slow: new registers 493.3 to 504.5 ps; against their leaf's released
+     register +0.7 ps on average, +2.3 ps at most
+   insertion fast: new registers 260.1 to 264.6 ps; against their leaf's released
+     register +0.7 ps on average, +2.3 ps at most
+   setup slow into new and rewired endpoints: 19.4 ps
+   setup slow from new registers: 29.5 ps
+   hold fast into new and rewired endpoints: 38.2 ps
+   hold fast from new registers: 6.0 ps (retried[1] to retried[29]/SI, a scan hop)
+
+The new registers sit on their neighbours' leaves, within 2.3 ps of the
+neighbours' insertion delay. The top's setup collapse after the clock tree
+of 1.0 (finding 2 of the 1.0 review) is not reopened: no released clock
+buffer was moved or resized, and ``frozen`` keeps the clock tree.
+
+Sign-off
+--------
+
+See the section Sign-off run below.
+
+Run time
+--------
+
+On this machine the whole ECO, from ``eco-synth`` to the final database,
+took 22.6 minutes. Of that, 20.5 minutes went to ``patch.py``, mostly to
+some 10,500 SAT proofs of 3 s at most, run one after the other. The layout
+stages (edit, extraction, repair, fill) took about one minute. A full
+rebuild of the top (``top-build`` of ``make signoff``, from synthesis to the
+flat timing) took 182 s in the 1.0 record. So the ECO is slower than a full
+rebuild here, because of its netlist compare, but it keeps every released
+cell, wire and clock buffer that the change does not need.
+
+What failed on the way
+----------------------
+
+- Structure-only reuse gave a patch of 1,479 cells. Whole-cone proofs on
+  restructured XOR cones ran over 40 minutes without ending. Proofs from the
+  leaves up, cut at nets already mapped, ended in 18 minutes.
+- Chains of two inverters were first taken as a repeater with the middle net
+  as an equal of the source, where that net is its inverse. Every structural
+  match above such a net then failed, and 4,125 endpoints read as changed.
+- The first layout placed the new cells 58.7 um from their hints on average,
+  outside the spine. New cells belong to no group, and the spine's region
+  keeps out any cell outside its group. Adding them to ``spine_cells`` took
+  this to 4.1 um.
+- The first patched synthesis had a clock out of reach (-1,720 ps on a full
+  adder that feeds 70 registers). gatesyn then mapped the new counters for
+  2.7 ns, and the ECO missed setup by 95 ps. ``pin_trees`` fixed the
+  estimate, but the carry form of the counters (``count + event``) still
+  put the late events at the start of their carry chains (-148 ps). In the
+  enable form, the incrementers came as 21-gate ripple chains (-265 ps).
+  With late data delays derated by 30% in the ECO's synthesis, the edit
+  stage read -77.1 ps and repair met timing. A derate of 60% read -109.1 ps
+  after the edit.
+- Passing the ECO's synthesis script as ``SYNTH_SCRIPT`` to the recursive
+  make also restamped the slice, whose stages began to rebuild. Release 1.0
+  was rebuilt byte-identical after the fix (``TOP_SYNTH_SCRIPT``).
+- The first sign-off run of the ECO failed ``electrical``: 85 pins over the
+  slew limit (0.3212 ns against 0.32) on one scan enable net that had taken
+  a whole leaf's new registers. Each new register now takes its own enable
+  net. That run also read a drop of 0.73% with no power in the slices. The
+  slice's GDS had been streamed again (its time stamps differ), so the
+  command no longer took the slice's sign-off report. The slice was signed
+  off again before the run below.
+
+Open
+----
+
+- Flat functional setup at the slow corner, -4.1 ps on two untouched input
+  paths, after the reference register of the port delays moved (above).
+- The drop analysis of the ECO top meets the command's listed fault, as
+  1.0 did (``eot_top_eco:ir`` in ``signoff/pending``).
