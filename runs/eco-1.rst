@@ -143,7 +143,66 @@ buffer was moved or resized, and ``frozen`` keeps the clock tree.
 Sign-off
 --------
 
-See the section Sign-off run below.
+``make eco-signoff`` ran ``signoff run signoff/eot_top_eco.toml -j 4
+--record`` on this build, after the slice was signed off again on the same
+build (SIGNOFF PASS, 28 passed):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 7.2194 % (at most 2), 50.5 mV at u_slice_e1 [open: tool: ...]
+           fail drop/VSS: 8.4979 % (at most 2), 59.5 mV at u_slice_w1 [open: tool: ...]
+   SIGNOFF OPEN eot_top_eco (not signed off): 29 passed; open: ir; not applicable:
+     antenna, rebuilt, faults, record
+
+The run took about an hour at four threads. ``drc`` and ``mutants`` ran
+side by side at the end and finished last. Its figures against the ECO's goals, which were set
+before the first sign-off run:
+
+================  =======  =========
+Figure            Value    Goal
+================  =======  =========
+cells_added       844      at most 900
+cells_removed     253
+cells_resized     30
+cells_moved       36       at most 80
+nets_rerouted     1,987    at most 2,200
+setup_slack_ns    0.0239
+hold_slack_ns     0.0048
+power_mw          134.5
+================  =======  =========
+
+``--record`` added the ECO configuration's 16 figures to
+``runs/signoff.csv``.
+
+The frozen check compared the ECO top with the released top's final DEF and
+kept ports, pins, pin order, outline and clock tree, with the 64 new
+registers excepted as new sinks. ``equiv`` proved the ECO netlist equal to
+the patched RTL's synthesis, register by register, the 60 endpoints that
+the patch left undecided included. The drop analysis meets the command's
+listed fault with the same figures as 1.0. The flat drop check on the ECO
+layout (``make eco-checks``) stands in for it: 2.94% on VDD and 1.88% on VSS
+against the design's 3%, as in 1.0.
+
+The own checks on the ECO top (``make eco-checks``):
+
+- SLVT share: PASS (no SLVT cell; top's own cells 34,552 RVT and 14,780 LVT).
+- Scan shift through every chain: PASS, 4 of 4 chains of 5,769 flops, each
+  flop read at its place in the traced report.
+- Flat drop: PASS, as above.
+- Flat timing: FAIL, the one miss of 4.1 ps above; no slice port misses its
+  budget.
+- Floorplan and scan check of the top (``check_top.py``) on the final DEF:
+  11 items pass and 5 fail: placed utilization (fill counted), chain counts
+  and wiring (the traced report's end cells), and channel repeaters (hold
+  buffers). The check is written for the placed top. On release 1.0's final
+  DEF it fails the same five items in the same way, with 2,441 spine flops a
+  chain where 1.1 has 2,457. So on the final layout it shows only the chain
+  balance of 16 new flops a chain, and it is not yet a floorplan check of the
+  ECO layout.
 
 Run time
 --------
@@ -197,3 +256,7 @@ Open
   paths, after the reference register of the port delays moved (above).
 - The drop analysis of the ECO top meets the command's listed fault, as
   1.0 did (``eot_top_eco:ir`` in ``signoff/pending``).
+- The top's floorplan check is not written for a final DEF (above).
+- Not run in this session: ``make signoff`` on a clean checkout with the ECO
+  steps, and ``signoff run --release`` on the slice and on the ECO
+  configuration (``make slice-release eco-release``).

@@ -31,3 +31,19 @@ eot_top,setup_slack_ns,0.024684
 eot_top,synth_cells,39436
 eot_top,timed_endpoints,50885
 eot_top,wire_length_um,443051
+eot_top_eco,bench_cycles_per_atomic,1.792
+eot_top_eco,bench_hit_latency_cycles,8
+eot_top_eco,bench_miss_latency_cycles,8
+eot_top_eco,bench_slice_off_cycles_per_atomic,3
+eot_top_eco,cell_area_um2,7642.62
+eot_top_eco,core_area_um2,51634
+eot_top_eco,die_area_um2,52155.6
+eot_top_eco,excepted_endpoints,0
+eot_top_eco,exceptions,1
+eot_top_eco,hold_slack_ns,0.004798
+eot_top_eco,period_ns,1
+eot_top_eco,power_mw,134.509
+eot_top_eco,setup_slack_ns,0.023871
+eot_top_eco,synth_cells,41591
+eot_top_eco,timed_endpoints,51205
+eot_top_eco,wire_length_um,456270
