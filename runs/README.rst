@@ -81,6 +81,8 @@ Run                 Stage       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    
                     pass                                       reported
 ``top-route-9``     sign-off    24.7       0.0        12.1     0, 115%   0           7,567
                     open
+``eco-1``           sign-off    23.9       0.0        4.8      not       0           7,643
+                    open                                       run
 ==================  ==========  =========  =========  =======  ========  ==========  ========
 
 Record ``release-1.0`` holds the runs of release 1.0 on a clean checkout of
@@ -89,3 +91,10 @@ its commit: ``make signoff``, which rebuilt runs ``slice-route-12`` and
 ``signoff run --release`` on each level (slice SIGNOFF PASS, top SIGNOFF
 FAIL on the drop analysis that ``signoff/pending`` lists as a fault of the
 command) and the hand-off with its read-back.
+
+Record ``eco-1`` is release 1.1, the functional ECO on the routed top of
+run ``top-route-9``: the patch, its layout stages, timing before and after,
+the ECO's sign-off (SIGNOFF OPEN on the drop analysis alone, listed as a
+fault of the command), its own checks and what failed on the way. Its row
+above gives the sign-off figures. The ECO runs no global routing of its own,
+only incremental routing of the touched nets.
