@@ -12,6 +12,16 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
 link_design $::env(DESIGN)
 
+# Read the parasitics of both levels, each slice's by its instance path,
+# ahead of the constraints: their port delays count from the register whose
+# clock arrival is nearest the mean (at_mean_arrival), and that register is
+# only found right once the clock nets carry their parasitics, as in sign-off,
+# which extracts first and reads the constraints after.
+read_spef $::env(TOP_SPEF)
+foreach inst $::env(INSTANCES) {
+  read_spef -path $inst $::env(SLICE_SPEF)
+}
+
 # Read the top's constraints against the built trees
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,11 +31,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
-# Read the parasitics of both levels, each slice's by its instance path
-read_spef $::env(TOP_SPEF)
-foreach inst $::env(INSTANCES) {
-  read_spef -path $inst $::env(SLICE_SPEF)
+# The port delays' reference register, and its clock arrival against the mean
+if {![info exists ::outside] || [lsearch -exact $::outside -reference_pin] < 0} {
+  error "flat timing: the constraints name no reference pin for the port delays"
 }
+set reference [lindex $::outside [expr {[lsearch -exact $::outside -reference_pin] + 1}]]
+set reference_arrival [expr {([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2}]
+puts [format "flat timing: port delays count from %s, clock arrival %.1f ps, mean %.1f ps" \
+  [get_full_name $reference] $reference_arrival [mean_clock_arrival clk]]
 puts [format "flat timing: %s %s wns %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" \
   $::env(MODE) $::env(CORNER) [worst_slack -max] [total_negative_slack -max] \
   [worst_slack -min] [total_negative_slack -min]]
