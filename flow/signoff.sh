@@ -42,6 +42,7 @@ step top-build make top-final top-flat top-check
 step top-signoff make top-signoff
 step top-vt make top-vt
 step top-flat-check make top-flat-check
+step top-final-check make top-final-check
 step top-scan make top-scan
 step top-flat-ir make top-flat-ir
 

@@ -1,4 +1,10 @@
-"""Floorplan and scan checks of the placed top.
+"""Floorplan and scan checks of the placed top, and of its final layout.
+
+The same checks serve a placed and a final layout: filler cells count in no
+utilization, chains are read as the flops on them in order (a final chain
+report also names the inverters at the spine's end), and the trace from one
+flop to the next passes through the buffers and inverters that timing repair
+adds, clock inverters (CKINVDC) among them.
 
 Run inside OpenROAD's Python:
     openroad -python -no_init -exit flow/checks/check_top.py --config ... --lef ...
@@ -115,6 +121,18 @@ def is_cell(inst):
     return not inst.getMaster().isBlock()
 
 
+def is_filler(inst):
+    return inst.getMaster().getType() == "CORE_SPACER"
+
+
+def is_flop(inst):
+    return inst is not None and re.match(r"^(DFF|SDF)", inst.getMaster().getName()) is not None
+
+
+def is_inverter(inst):
+    return inst is not None and re.match(r"^(INV|CKINV)", inst.getMaster().getName()) is not None
+
+
 def is_physical_only(inst):
     return inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER")
 
@@ -161,10 +179,12 @@ def report_outline(placed):
 def check_spine(checks, placed):
     dbu = placed.getDbUnitsPerMicron()
     spine = spine_box(placed)
-    within = [inst for inst in placed.getInsts() if is_cell(inst) and inside(box(inst.getBBox()), spine)]
+    within = [inst for inst in placed.getInsts()
+              if is_cell(inst) and not is_filler(inst) and inside(box(inst.getBBox()), spine)]
     utilization = 100.0 * sum(cell_area(inst) for inst in within) / area(spine)
     checks.report("placed utilization of the spine", utilization <= PLACED_UTILIZATION_LIMIT,
-                  f"{utilization:.1f}% with taps and repair buffers, limit {PLACED_UTILIZATION_LIMIT:.0f}%")
+                  f"{utilization:.1f}% with taps and repair buffers, without fill, "
+                  f"limit {PLACED_UTILIZATION_LIMIT:.0f}%")
 
     group = placed.findGroup("spine_cells")
     members = list(group.getInsts()) if group is not None else []
@@ -292,8 +312,8 @@ def trace_driver(term):
             return None, inverted
         inst = drivers[0].getInst()
         master = inst.getMaster().getName()
-        if re.match(r"^(BUF|HB|INV)", master):
-            inverted += 1 if master.startswith("INV") else 0
+        if re.match(r"^(BUF|HB|INV|CKINV)", master):
+            inverted += 1 if master.startswith(("INV", "CKINV")) else 0
             data = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
             net = data[0].getNet() if len(data) == 1 else None
             continue
@@ -303,8 +323,14 @@ def trace_driver(term):
 
 def check_scan(checks, placed, chains, settings):
     expected = int(setting(settings, "TOP_SCAN_CHAINS"))
-    flop_lists = [[name for name in chain["elements"] if not name.startswith(("u_slice_", "scan_"))]
+    flop_lists = [[name for name in chain["elements"] if is_flop(placed.findInst(name))]
                   for chain in chains]
+    others = [name for chain in chains for name in chain["elements"]
+              if name not in SLICE_ORIENTATIONS and not is_flop(placed.findInst(name))
+              and not is_inverter(placed.findInst(name))]
+    checks.report("chain elements", bool(chains) and not others,
+                  "every element a slice, a spine flop or an inverter at the spine's end"
+                  + (f"; unknown: {others[:3]}" if others else ""))
     lengths = [len(flops) for flops in flop_lists]
     balanced = bool(lengths) and max(lengths) - min(lengths) <= CHAIN_IMBALANCE
     checks.report("scan chains", len(chains) == expected and balanced
@@ -312,7 +338,7 @@ def check_scan(checks, placed, chains, settings):
                   f"{len(chains)} chains of {lengths} spine flops, target {expected} within {CHAIN_IMBALANCE}")
 
     # Every flop of the spine on exactly one chain
-    flops = {inst.getName() for inst in placed.getInsts() if re.match(r"^(DFF|SDF)", inst.getMaster().getName())}
+    flops = {inst.getName() for inst in placed.getInsts() if is_flop(inst)}
     plain = [name for name in flops if not placed.findInst(name).getMaster().getName().startswith("SDF")]
     listed = [name for names in flop_lists for name in names]
     unlisted = flops - set(listed)
@@ -371,6 +397,14 @@ def check_repeaters(checks, placed):
     def within(inst, region):
         return inside(box(inst.getBBox()), regions[region])
 
+    found = slices(placed)
+    channels = {"u_slice_w0": (box(found["u_slice_w1"].getBBox())[2], box(found["u_slice_w0"].getBBox())[0]),
+                "u_slice_e0": (box(found["u_slice_e0"].getBBox())[2], box(found["u_slice_e1"].getBBox())[0])}
+
+    def in_channel(inst, inner):
+        x_min, _, x_max, _ = box(inst.getBBox())
+        return channels[inner][0] <= x_min and x_max <= channels[inner][1]
+
     def toward_spine(iterm):
         """The buffers met from an outer slice's pin toward the spine, nearest first."""
         found = []
@@ -397,9 +431,14 @@ def check_repeaters(checks, placed):
                     or any(name.startswith(prefix) for prefix in skipped[outer]):
                 continue
             total += 1
+            # The repeater at the slice is the first buffer in the far region;
+            # delay cells that hold repair put between it and the slice's pin
+            # must stay in the channel between the two slices, and a later
+            # buffer must stand in the near region beside the spine.
             buffers = toward_spine(iterm)
-            if not buffers or not within(buffers[0], f"{inner}_far") \
-                    or not any(within(inst, f"{inner}_near") for inst in buffers[1:]):
+            far = next((index for index, inst in enumerate(buffers) if within(inst, f"{inner}_far")), None)
+            if far is None or not all(in_channel(inst, inner) for inst in buffers[:far]) \
+                    or not any(within(inst, f"{inner}_near") for inst in buffers[far + 1:]):
                 missing.append(f"{outer}/{name}")
     checks.report("channel repeaters", total > 0 and not missing,
                   f"{total - len(missing)} of {total} outer slice signals with a repeater at the slice "

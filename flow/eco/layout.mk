@@ -120,12 +120,8 @@ eco-release: eco-final
 # scan check of the top on the ECO's final layout and traced chains
 # Every check runs, and the target fails if any of them failed.
 eco-checks: eco-final
-	@$(ECO_TOP_MAKE) -k top-vt top-flat-check top-scan top-flat-ir; status=$$?; \
-	$(OPENROAD) -python -no_init -exit flow/checks/check_top.py \
-	  --config flow/top/config.mk --pins $(TOP_PIN_FILE) \
-	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(TOP_SLICE_LEF) \
-	  --floorplan $(TOP)/3_scan_swap.def --placed $(ECO_LAYOUT)/11_final.def \
-	  --chains $(ECO_LAYOUT_REPORTS)/scan_chains_final.txt && test $$status -eq 0
+	@$(ECO_TOP_MAKE) -k TOP_FLOORPLAN_DEF=$(TOP)/3_scan_swap.def \
+	  top-vt top-flat-check top-scan top-flat-ir top-final-check
 endif
 
 # Hand-off of release 1.1 from the ECO top, its read-back, and a compare of

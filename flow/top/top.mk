@@ -197,7 +197,7 @@ top-signoff: $(TOP)/11_final.odb $(TOP)/$(TOP_DESIGN).gds top-final-timing
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml -j $(TOP_THREADS) --record --out $(TOP_SIGNOFF_OUT) -D slice_views=$(TOP_SLICE_VIEWS) \
 	  -D slice_report=$(SLICE_SIGNOFF_OUT)/report.json -D top_build=$(TOP)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-check top-early top-pins top-image top-bumps
+.PHONY: top-synth top-floorplan top-place top-timing top-check top-final-check top-early top-pins top-image top-bumps
 .PHONY: top-cts top-route top-final top-final-timing top-gds top-flat top-signoff
 top-synth: $(TOP)/synth/$(TOP_DESIGN).v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -225,6 +225,16 @@ top-check: $(TOP)/6_place.odb
 	  --config flow/top/config.mk --pins $(TOP_PIN_FILE) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(TOP_SLICE_LEF) \
 	  --floorplan $(TOP)/3_scan_swap.def --placed $(TOP)/6_place.def --chains $(TOP_REPORTS)/scan_chains.txt
+
+# The same checks on the final layout, with the chains traced on it; the
+# starting utilization is read from the floorplan after the scan swap, which
+# an ECO's folder takes from the top it starts from
+TOP_FLOORPLAN_DEF ?= $(TOP)/3_scan_swap.def
+top-final-check: $(TOP)/11_final.odb $(TOP_REPORTS)/scan_chains_final.txt
+	$(OPENROAD) -python -no_init -exit flow/checks/check_top.py \
+	  --config flow/top/config.mk --pins $(TOP_PIN_FILE) \
+	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(TOP_SLICE_LEF) \
+	  --floorplan $(TOP_FLOORPLAN_DEF) --placed $(TOP)/11_final.def --chains $(TOP_REPORTS)/scan_chains_final.txt
 
 # Early sign-off of the constraints and taps on the placed top
 SIGNOFF ?= signoff

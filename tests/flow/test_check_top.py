@@ -121,6 +121,30 @@ def main():
         status, lines = run_check(config, floorplan, placed, write("chains.txt", "\n".join(chain_lines) + "\n"))
         expect_failure("swapped flops fail", "chain wiring", status, lines)
 
+        # A repeater beside the spine moved into the spine leaves its signal
+        # without one there
+        print("test: a near repeater moved into the spine", flush=True)
+        text, count = re.subn(r"(- u_slice_w1_cmd_index_0__near\d+ \S+ (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( )(\d+)",
+                              lambda match: f"{match.group(1)}{int(match.group(2)) + 20000}", placed_text, count=1)
+        status, lines = run_check(config, floorplan, write("repeater.def", text), chains)
+        expect_failure("moved repeater fails", "channel repeaters", status, lines, count == 1)
+
+        # The repeater at the slice moved onto the outer slice leaves its
+        # signal without one at the slice
+        print("test: a repeater at the slice moved out of its channel", flush=True)
+        text, count = re.subn(r"(- u_slice_w1_cmd_index_0__far\d+ \S+ (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( )(\d+)",
+                              lambda match: f"{match.group(1)}{int(match.group(2)) - 20000}", placed_text, count=1)
+        status, lines = run_check(config, floorplan, write("far.def", text), chains)
+        expect_failure("repeater off the slice fails", "channel repeaters", status, lines, count == 1)
+
+        # A chain that names a cell that is neither a flop nor an inverter
+        print("test: a chain naming a repeater", flush=True)
+        repeater = re.search(r"- (u_slice_w1_cmd_index_0__near\d+) ", placed_text)
+        chain_lines = chains.read_text().splitlines()
+        chain_lines.insert(10, f"  {repeater.group(1) if repeater else 'absent'}")
+        status, lines = run_check(config, floorplan, placed, write("named.txt", "\n".join(chain_lines) + "\n"))
+        expect_failure("unknown chain element fails", "chain elements", status, lines, repeater is not None)
+
         # A missing input is no pass
         print("test: a missing chain file", flush=True)
         status, lines = run_check(config, floorplan, placed, scratch / "absent.txt")
