@@ -260,3 +260,32 @@ Open
 - Not run in this session: ``make signoff`` on a clean checkout with the ECO
   steps, and ``signoff run --release`` on the slice and on the ECO
   configuration (``make slice-release eco-release``).
+
+Later findings
+--------------
+
+The flat setup miss above was a fault of the flat timing script, not of the
+layout. ``flow/top/flat_timing.tcl`` read the top's constraints before the
+parasitics, so ``at_mean_arrival`` chose the port delays' reference register
+on clock nets without parasitics. In the flat session of this run the paths
+launched from ``u_slice_w1/u_response_buffer.g_entry[5].word[27]``, whose
+extracted clock arrival (553.4 ps at the slow corner, midway between early
+and late) lies 15.3 ps after the mean of 538.0 ps. In 1.0 the same fault
+chose a register that launched the inputs at 562.2 ps, 11.5 ps before the
+register at the extracted mean (573.7 ps), so 1.0's flat setup read 11.5 ps
+too well. Sign-off extracts first and reads the constraints after. Commit
+``35bcd2e`` reads the parasitics of both levels first and prints the
+reference register with its arrival against the mean. On the same layouts
+the flat functional setup at the slow corner then reads 13.0 ps for the ECO
+top and 13.7 ps for 1.0, with no budget miss in either, and ``make
+top-flat-check`` passes on both.
+
+The top's floorplan and scan check was made to serve a final layout at
+commit ``5ffa66b`` (fill counts in no utilization, the traced chains' end
+inverters and repair's clock inverters are understood, and hold delay cells
+may stand between a slice pin and its repeater within the channel). It
+passes 16 of 16 items on the final layout of the ECO top and of 1.0
+(``make top-final-check``, and within ``make eco-checks``).
+
+The record of release 1.1 (``runs/release-1.1.rst``) gives the clean-checkout
+runs with both fixes.
