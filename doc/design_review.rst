@@ -197,8 +197,13 @@ closed by the run or check in the last column.
      - The flat margins of 6.0 ps setup and 2.2 ps hold were thin.
      - Moderate
      - No change of its own: the outline, gate placement and reordering
-       together.
-     - ``make top-flat-check``, run ``top-route-9``
+       together. Read with the flat script of commit ``35bcd2e``, which
+       takes the port delays' reference register at the extracted mean,
+       the margins of run ``top-route-9`` are 13.7 ps of setup and 2.6 ps of
+       hold (fast corner, output ``n_rsp_data[37]``): the hold margin is
+       still thin, though met.
+     - ``make top-flat-check``, run ``top-route-9``, record
+       ``runs/release-1.1.rst``
 
 Review of the changed plan
 --------------------------

@@ -585,10 +585,15 @@ Instance        Worst setup, slow (port)         Setup margin    Worst hold marg
 ``scan_en`` is untimed in the functional mode, where it is held low, and
 ``clk`` is the clock. In the shift mode every setup margin is 841.4 ps or
 more and every hold margin 14.9 ps or more. Flat timing of run
-``top-route-9`` meets setup by 25.3 ps and hold by 11.7 ps at the slow
-corner, and setup by 219.4 ps and hold by 11.9 ps at the fast corner, in the
-functional mode; the shift mode meets setup by 4,318.3 ps (slow) and hold by
-11.7 ps (slow) and 11.9 ps (fast). ``make top-flat-check`` passes on it. In
+``top-route-9`` meets setup by 13.7 ps and hold by 11.7 ps at the slow
+corner, and setup by 199.3 ps and hold by 2.6 ps at the fast corner, in the
+functional mode; the shift mode meets setup by 4,306.8 ps (slow) and hold by
+11.7 ps (slow) and 2.6 ps (fast). ``make top-flat-check`` passes on it.
+These are the figures of the flat script of commit ``35bcd2e`` (record
+``runs/release-1.1.rst``), which reads the parasitics before the
+constraints so that the port delays count from the register at the
+extracted mean clock arrival; the earlier script read 25.3 ps and 11.9 ps
+on the same layout. In
 run ``top-route-8`` the flat margins were 6.0 ps of setup and 2.2 ps of
 hold.
 

@@ -27,7 +27,8 @@ path through an SRAM is an estimate.
 Release 1.1
 -----------
 
-Release 1.1 (record ``runs/eco-1.rst``) is a functional ECO on the routed
+Release 1.1 (records ``runs/eco-1.rst`` and ``runs/release-1.1.rst``) is a
+functional ECO on the routed
 top of release 1.0. The slices are unchanged: the same GDS, LEF and timing
 views as in 1.0. For the chip, this changes:
 
@@ -49,6 +50,14 @@ views as in 1.0. For the chip, this changes:
   same outline (482.922 by 108.0 um) and all 631 pins with the same 923
   shapes. The frozen check of the sign-off kept ports, pins, pin order,
   outline and clock tree against the 1.0 layout.
+- **Flat timing.** The hand-off's flat timing report of 1.1 covers the ECO
+  top with the 1.0 slices: no slice port misses its budgets, functional
+  setup 13.0 ps and hold 11.7 ps at the slow corner, hold 4.1 ps at the fast
+  one (record ``runs/release-1.1.rst``). Since commit ``35bcd2e`` the flat
+  script reads the parasitics before the constraints, so that the port
+  delays' reference register is the one at the extracted mean clock
+  arrival. The 1.0 layout reads 13.7 ps of functional setup and 2.6 ps of
+  fast hold with it, where the 1.0 hand-off reported 25.3 ps and 11.9 ps.
 
 The figures in the rest of these notes are those of release 1.0 unless a
 line names release 1.1.
@@ -603,9 +612,11 @@ What was run
    * - Flat timing (``make top-flat``, ``make top-flat-check``)
      - In ``top-route-9``, every slice port of all four instances within
        its budgets in both modes, 1,944 ports and modes without a miss.
-       Functional setup slack 25.3 ps at slow and 219.4 ps at fast, hold
-       11.7 ps at slow and 11.9 ps at fast. Shift setup 4,318.3 ps at slow,
-       hold 11.7 ps at slow and 11.9 ps at fast.
+       Functional setup slack 13.7 ps at slow and 199.3 ps at fast, hold
+       11.7 ps at slow and 2.6 ps at fast. Shift setup 4,306.8 ps at slow,
+       hold 11.7 ps at slow and 2.6 ps at fast (flat script of commit
+       ``35bcd2e``, record ``runs/release-1.1.rst``; the release 1.0 record
+       read 25.3 ps and 11.9 ps with the earlier script).
    * - Scan shift of the slice (``make slice-scan``)
      - Four of four chains at 100 MHz on the final netlist
        (``slice-route-12``), with every flop holding the bit that the chain
