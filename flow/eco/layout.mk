@@ -128,12 +128,14 @@ endif
 # its abstract's outline and pins with release 1.0's hand-off
 ECO_HANDOFF ?= $(ECO)/handoff
 ECO_HANDOFF_RUN ?= unnamed
+ECO_HANDOFF_SLICE_RUN ?= unnamed
 ECO_LEF_COMPARE = python3 flow/handoff/lef_compare.py --macro $(TOP_DESIGN) \
   --reference $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
 
 .PHONY: eco-handoff eco-handoff-faults
 eco-handoff: eco-final
-	@$(ECO_TOP_MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_RUN=$(ECO_HANDOFF_RUN) handoff handoff-check
+	@$(ECO_TOP_MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_RUN=$(ECO_HANDOFF_RUN) \
+	  HANDOFF_SLICE_RUN=$(ECO_HANDOFF_SLICE_RUN) handoff handoff-check
 	$(ECO_LEF_COMPARE) --candidate $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
 
 # The compare fails on copies of the 1.1 abstract with a pin moved and with

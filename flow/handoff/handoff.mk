@@ -150,7 +150,7 @@ HANDOFF_VIEWS := \
 # its inputs.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --build $(BUILD) \
-	  --top-run "$(HANDOFF_TOP_RUN)" --slice-run "$(HANDOFF_SLICE_RUN)" \
+	  --top-run "$(HANDOFF_TOP_RUN)" --slice-run "$(HANDOFF_SLICE_RUN)" --top-folder $(TOP) \
 	  --top-slice-views $(TOP_SLICE_VIEWS) --slice-views $(SLICE_VIEWS) --tool-version "$(PNR_VERSION)" --out $@
 
 # Read-back of the views

@@ -19,7 +19,7 @@ SRAMS = ("the SRAMs' typical-only timing view (fakeram_256x128, fakeram_256x64),
 
 def describe(relative, args):
     """What a file holds, where it comes from and what it rests on."""
-    top = f"{args.build}/{TOP}"
+    top = args.top_folder or f"{args.build}/{TOP}"
     slice_ = f"{args.build}/{SLICE}"
     top_run = f"run {args.top_run}"
     slice_run = f"run {args.slice_run}"
@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--slice-run", required=True)
+    parser.add_argument("--top-folder", help="folder of the final top; an ECO's folder in place of the top's")
     parser.add_argument("--top-slice-views", required=True)
     parser.add_argument("--slice-views", required=True)
     parser.add_argument("--tool-version", required=True)
@@ -160,7 +161,7 @@ def main():
     for line in changes:
         lines.append(f"           {line}")
     lines.append(f"Build:     {args.build}")
-    lines.append(f"Top run:   {args.top_run} ({args.build}/{TOP}/11_final.odb)")
+    lines.append(f"Top run:   {args.top_run} ({args.top_folder or f'{args.build}/{TOP}'}/11_final.odb)")
     lines.append(f"Slice run: {args.slice_run} ({args.build}/{SLICE}/11_final.odb)")
     lines.append(f"Layout:    {args.tool_version} (see tools/README.rst)")
     if args.top_slice_views != args.slice_views:
