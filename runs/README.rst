@@ -98,3 +98,10 @@ the ECO's sign-off (SIGNOFF OPEN on the drop analysis alone, listed as a
 fault of the command), its own checks and what failed on the way. Its row
 above gives the sign-off figures. The ECO runs no global routing of its own,
 only incremental routing of the touched nets.
+
+Record ``release-1.1`` holds the runs of release 1.1 on a clean checkout of
+commit ``5ffa66b``: ``make signoff``, which rebuilt 1.0 and the ECO with
+byte-identical final DEFs and signed off the slice, the 1.0 top and the ECO
+top (18 steps passed), the flat timing of both tops read with the corrected
+flat script, ``signoff run --release`` on the slice and on the ECO
+configuration, and the hand-offs of both releases with their read-back.
