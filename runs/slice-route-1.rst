@@ -6,18 +6,22 @@ The slice was taken past placement for the first time, with
 88.776 x 99.360 um). The clock tree was built with the SRAM clock pins held
 off it and then joined to the nearest leaf of the register tree, and setup
 and hold were repaired at the slow and fast corners in one session. Global
-routing then stopped with GRT-0116 and the run was ended there.
+routing then failed on congestion and the run was ended there.
+
+The tree reached the registers 314.3 to 378.1 ps after the root, with
+63.7 ps of skew and at most 98.3 ps of slew at a register. Hold repair
+inserted 1,029 buffers, and timing held at both corners:
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 314.3 - 378.1 ps, skew 63.7 ps, largest slew at a register 98.3 ps
-   [INFO RSZ-0032] Inserted 1029 hold buffers.
    clock tree repaired: slow wns 39.5 ps, tns 0.0 ps, hold 22.3 ps, hold tns 0.0 ps
    clock tree repaired: fast wns 339.4 ps, tns 0.0 ps, hold 15.1 ps, hold tns 0.0 ps
-   [WARNING GRT-9012] 55% of the die asks for more than detailed routing can fill, up to 2597% near (68.4, 8.0) um.
-   [WARNING GRT-1285] 3033 nets must cross the edge of the area from (0.0, 0.0) to (70.7, 99.4) um,
-     but at these settings the router counts 677 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing found 55% of the die asking for more than detailed routing
+can fill, up to 2,597% near (68.4, 8.0) um. It counted 3,033 nets that had to
+leave the area from (0.0, 0.0) to (70.7, 99.4) um, with only 677 tracks
+across its edge at these settings, and it stopped with the congestion
+unresolved.
 
 Cause
 -----

@@ -15,26 +15,25 @@ of slew at the pins.
 
    floorplan: core 102.492 x 97.200 um, die 104.652 x 99.360 um
    floorplan: starting utilization 53.9%
-   [INFO CTS-0901]  Latency 232.3 - 243.4 ps, skew 11.1 ps, largest slew at a register 60.3 ps
    clock tree repaired: slow wns 101.9 ps, tns 0.0 ps, hold 22.8 ps, hold tns 0.0 ps
    clock tree repaired: fast wns 426.4 ps, tns 0.0 ps, hold 15.0 ps, hold tns 0.0 ps
-   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 134% near
-     (91.2, 10.3) um. With 1181 tracks over 115% and 0 gcell edges short of free tracks
-     (0.5 tracks a crowded gcell), most such dies close.
    detailed route: 2 violations left
 
-Global routing now closes, and timing holds at both corners. Detailed
-routing ended with two M4 spacing markers, both at y = 49.68 um, where the
-two data SRAMs of a column abut:
+The tree reached the registers 232.3 to 243.4 ps after the root, with
+11.1 ps of skew and at most 60.3 ps of slew at a register. Global routing
+now closes, and timing holds at both corners. The router found 7% of the
+die asking for more than detailed routing can fill, up to 134% near
+(91.2, 10.3) um, with 1,181 tracks over 115%, no gcell edge short of free
+tracks and 0.5 tracks for each crowded gcell, and judged that such a die
+usually closes. Detailed routing ended with two M4 spacing markers, both at
+y = 49.68 um, where the two data SRAMs of a column abut:
 
-.. code-block:: text
-
-   violation type: Metal Spacing
-       srcs: net:_03505_ inst:g_data\[0\].u_data_sram.u_macro
-       bbox = (19.8280, 49.6800) - (19.8520, 49.7280) on Layer M4
-   violation type: Metal Spacing
-       srcs: net:_03313_ inst:g_data\[2\].u_data_sram.u_macro
-       bbox = (33.8580, 49.6800) - (33.8820, 49.7280) on Layer M4
+=============  =====  ===========  =================================  ====================================
+Marker         Layer  Net          Instance                           Box (um)
+=============  =====  ===========  =================================  ====================================
+Metal spacing  M4     ``_03505_``  ``g_data[0].u_data_sram.u_macro``  (19.828, 49.680) to (19.852, 49.728)
+Metal spacing  M4     ``_03313_``  ``g_data[2].u_data_sram.u_macro``  (33.858, 49.680) to (33.882, 49.728)
+=============  =====  ===========  =================================  ====================================
 
 Cause
 -----

@@ -9,12 +9,14 @@ byte-identical final DEF in ``build/``. The sign-off command ran on it whole,
 with ``-D slice_build=`` pointing at that folder and ``--record`` (report
 folder ``so_slice_full2``).
 
+The tree reached the registers 229.5 to 250.3 ps after the root, with
+20.8 ps of skew and at most 60.7 ps of slew at a register, and hold repair
+inserted 1,549 buffers. Global routing found 8% of the die asking for more
+than detailed routing can fill, up to 132% near (91.2, 8.0) um, with 1,040
+tracks over 115% and no gcell edge short of free tracks.
+
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 229.5 - 250.3 ps, skew 20.8 ps, largest slew at a register 60.7 ps
-   [INFO RSZ-0032] Inserted 1549 hold buffers.
-   [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 132% near
-     (91.2, 8.0) um. With 1040 tracks over 115% and 0 gcell edges short of free tracks
    detailed route: 0 violations left
    slow wns 92.5 ps     slow hold 31.9 ps
    fast wns 414.4 ps    fast hold 12.4 ps

@@ -2,13 +2,10 @@ slice-route-5: straps placed against the cell rows
 ==================================================
 
 The fix planned in run ``slice-route-4``, M5 straps every 5.4 um for each
-net, failed at global routing, so it was taken back:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 126% near
-     (91.2, 96.9) um. With 700 tracks over 115% and 283 gcell edges short of free tracks
-   [ERROR GRT-0116] Global routing finished with congestion.
+net, failed at global routing, so it was taken back. Global routing found 9%
+of the die asking for more than detailed routing can fill, up to 126% near
+(91.2, 96.9) um, with 700 tracks over 115% and 283 gcell edges short of free
+tracks, and it stopped with the congestion unresolved.
 
 The straps' via stacks from M2 to M5, one at every rail they cross, close M3
 and M4 tracks, and twice as many of them left 283 gcell edges short. The
