@@ -9,11 +9,12 @@ corners. The run was stopped in global routing.
 That view has no clock tree, so its clock pin carries the clock pins of all
 3,312 registers, 749 fF, and states no insertion delay. The top's tree
 drove each slice pin from one leaf, and the slices were clocked 510 to 670 ps
-after the spine's registers.
+after the spine's registers. The tree reached its sinks 533.9 to 1,183.2 ps
+after the root, with 649.3 ps of skew and up to 2,942.7 ps of slew at a
+register.
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 533.9 - 1183.2 ps, skew 649.3 ps, largest slew at a register 2942.7 ps
    clock tree: u_slice_w1 clock pin 1174.7 ps, its registers 1174.7 ps, +598.0 ps from the spine's mean
    clock tree: u_slice_e1 clock pin 1242.4 ps, its registers 1242.4 ps, +665.7 ps from the spine's mean
 

@@ -20,14 +20,13 @@ placement, the tree and shift-mode hold repair ended close to closure:
    global route: slow wns -126.4 ps, tns -24774.2 ps, hold 1.3 ps, hold tns 0.0 ps
 
 Repair at global routing then made setup worse. Its slew and load repair
+judged 8,131 nets into or over the slices to need sharper edges, and
 inserted 15,042 buffers in 13,890 nets, most of them against crosstalk on
 the nets into and over the slices, which no limit asks for. Setup fell to
 -2,234 ps before setup repair, which brought it back only to -258.9 ps:
 
 .. code-block:: text
 
-   [INFO RSZ-9972] Found 8131 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 15042 buffers in 13890 nets.
    global route repaired: slow wns -261.6 ps, tns -114864.6 ps, hold 20.5 ps, hold tns 0.0 ps
 
 The crosstalk repair was meant to be off, but the top's stages did not load

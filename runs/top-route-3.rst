@@ -45,14 +45,9 @@ in both modes at both corners, and the reset's outside delay at
 misses were on the scan ports and ``scan_en`` (see Top-level floorplan,
 section Flat timing).
 
-The sign-off run stopped in its netlist reader:
-
-.. code-block:: text
-
-   ERROR: Cannot add cell `\reset_slices_east' because a signal with the same
-   name was already created
-
-The reset inverters had been given their nets' names. They are now named
+The sign-off run stopped in its netlist reader, which could not add the cell
+``reset_slices_east`` because a net of the same name already existed. The
+reset inverters had been given their nets' names. They are now named
 ``reset_driver_west`` and ``reset_driver_east``. The slice was routed again
 (run ``slice-route-4``) while this run's sign-off started, so the next run
 is built on a copy of the views of run ``slice-route-4``.

@@ -2,16 +2,15 @@ top-route-7: an ECO stage on the routed top, against the budget views
 =====================================================================
 
 A stage ``10_eco`` now runs between detailed routing and fill. It times the
-routed top, resizes cells with ``repair_timing -sequence size,vt_swap``,
-legalizes, drops the wires of every net on a changed or moved cell, and
-routes them again. The top was also built against the scan ports' budgets
+routed top, resizes cells and changes their threshold voltage, legalizes,
+drops the wires of every net on a changed or moved cell, and routes them
+again. The top was also built against the scan ports' budgets
 instead of the slice's actual arcs. Built with ``make top-final top-flat
 top-check`` on the slice of run ``slice-route-9``.
 
 .. code-block:: text
 
    routed: slow wns -79.0 ps, tns -372.8 ps, hold -37.5 ps, hold tns -2015.8 ps
-   [INFO RSZ-0051] Resized 8831 instances: 440 up, 0 up match, 1797 down, 6594 VT
    eco: 57861 cells, 8835 resized or moved, 18481 nets to route again
    eco: 0 violations, 0 antenna violations left
    func slow wns 13.6 ps    func fast hold 8.6 ps
@@ -25,7 +24,8 @@ actual views as sign-off does. Its parasitics came from an extraction in the
 same session, after which the repair estimated wires from the placement,
 and, without the setting that holds it to the failing paths' cells (in the
 hooks of ``tools/``), the repair resized 8,831 cells, most of them on paths
-that met.
+that met. It made 440 cells larger and 1,797 smaller, and moved 6,594 to
+another threshold voltage.
 
 The four budget misses were the hold of ``u_slice_w1/scan_in[0]`` and
 ``[1]``: -30.3 ps at the slow corner and -22.3 ps at the fast corner,
