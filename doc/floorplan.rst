@@ -396,8 +396,8 @@ are fixed there. The legalization that follows moves the logic cells aside.
 Every input of a set, the flop's clock pin included, is tied to the set's
 own TIELO cell, and every output is left open. A spare flop on a clock leaf
 would draw clock power for nothing, and a dont_touch flag on a sink of the
-tree stops the tree builder (ODB-0370). Tied low, a spare flop is no sink of
-the tree and can be kept from repair. A fix that takes one wires its clock
+tree stops the tree builder with an error. Tied low, a spare flop is no sink
+of the tree and can be kept from repair. A fix that takes one wires its clock
 pin to the nearest leaf in metal. By the kit's typical Liberty at 0.7 V and
 20 ps of slew, an SDFHx1 with D, SE and SI low takes 0.23 fJ on each rising
 and 0.37 fJ on each falling clock edge inside the cell, and its clock pin of
