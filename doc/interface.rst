@@ -256,7 +256,8 @@ Registers
 Index  Name            Access  Reset                     Contents
 =====  ==============  ======  ========================  ==========================================
 0      ``control``     RW      ``0x1F``                  [0] table on, [1] slice w0 on, [2] w1 on,
-                                                         [3] e0 on, [4] e1 on; [63:5] read as zero
+                                                         [3] e0 on, [4] e1 on, [5] counters frozen;
+                                                         [63:6] read as zero
 1      ``seed_west``   RW      ``0x9E3779B97F4A7C15``    Hash seed of the west pair
 2      ``seed_east``   RW      ``0xC2B2AE3D27D4EB4F``    Hash seed of the east pair
 3      ``absorbed``    RO      0                         Requests absorbed as duplicates
@@ -271,7 +272,7 @@ Index  Name            Access  Reset                     Contents
 
 Counters are 32 bits wide, wrap at 2^32 and read as zero above bit 31. They
 are cleared by reset alone, and keep their values when the table is turned
-off or on. Bits [63:5] of a ``control`` write are ignored.
+off or on. Bits [63:6] of a ``control`` write are ignored.
 
 ``retried`` counts one for each probe-entry miss, on the edge at which its
 status-5 response is queued north, whether or not probe mode has ended by
@@ -295,18 +296,94 @@ Counter                             Event counted on the edge of the read
                                     next read.
 ==================================  ===============================================
 
+Counter freeze
+^^^^^^^^^^^^^^
+
+Bit 5 of ``control`` freezes the six counters, so that you can read them one
+packet at a time and get values from a single moment. A write can set or clear
+it whether the table is on or off. An event is counted only if bit 5 was 0
+before the edge on which the event happens. While the bit is 1 no counter
+changes, and an event of that time is never counted. Clearing the bit lets
+counting go on from the held values. Reset clears the bit, as it clears the
+counters.
+
+In the table below, S is the edge of the accepted write that sets bit 5 and
+C the edge of the one that clears it. The step of ``absorbed`` and
+``unmatched`` is the one described above, added to the counter one edge
+after its event.
+
+.. table:: Counting around the writes that set and clear bit 5
+
+   ==================  ============================  ==============================================
+   Edge of the event   ``replayed``, ``refused``,    ``absorbed``, ``unmatched``
+                       ``retried``, ``full_waits``
+   ==================  ============================  ==============================================
+   S-1                 Counted                       Counted. The step is added on S.
+   S                   Counted                       Counted. The step is added on S+1, though
+                                                     bit 5 is then 1, and a read on S+1 adds it
+                                                     as pending.
+   S+1 to C            Not counted                   Not counted. No step is taken, so none is
+                                                     pending after C.
+   C+1                 Counted                       Counted. The step is added on C+2.
+   ==================  ============================  ==============================================
+
+Since a read returns the counts of the edges before its own, every read of a
+counter that takes effect on S+1 to C+1 returns the same value, which counts
+every event up to and including edge S. A read of ``control`` returns bit 5. A
+packet that is refused while bit 5 is 1 is still answered with status 7, but
+``refused`` does not count it.
+
+S and C are edges of accepted configuration packets, and at the ports of
+``eot_top`` no event of the six counters falls on such an edge. An accepted
+packet takes effect only while the table is quiescent and not in probe mode.
+On its edge it is the one request decided at the head of the request stream,
+and its answer is the one response that enters the spine's own response queue.
+
+==============================  ==================================================
+Events                          Why none falls on the edge of an accepted packet
+==============================  ==================================================
+``absorbed``, ``refused``       An absorbed duplicate and the refusal of another
+                                packet are each decided at the head of the
+                                request stream, which decides one request an
+                                edge. On this edge it decides the configuration
+                                packet.
+``unmatched``, ``retried``      Each is counted on the edge at which its response
+                                enters the spine's own response queue, which takes
+                                one response an edge. On this edge it takes the
+                                packet's answer.
+``replayed``, ``full_waits``    A replay is counted when a lookup's hit reaches
+                                the spine, while its tracker or probe entry is
+                                still in use, and a full wait while a completion
+                                is being placed. The packet waits until no
+                                entry is in use and no completion is being
+                                placed.
+==============================  ==================================================
+
+At the ports, the only count that can change on S or C is therefore the step
+of an ``absorbed`` or ``unmatched`` event on the edge before. A step from S-1
+is added on S, and an event on C-1 takes no step. The table's cases of an
+event on S or C itself apply to the register block on its own, where an event
+and a write can meet on one edge. A packet refused in probe mode does not wait
+for quiescence, so replays and full waits can fall on its edge, but it changes
+no bit of ``control``.
+
 Refusals
 ~~~~~~~~
 
-A packet is refused (status 7, ``refused`` incremented, no other effect) when:
+A packet is refused when:
 
 - its kind is not 1, 2 or 3;
 - it reads or writes an index above 8, or writes index 3 to 8;
 - it writes a seed while the table is on;
-- it writes ``control`` while the table is on with slice bits that differ from
-  the current ones (only bit 0 may change while the table is on);
+- it writes ``control`` while the table is on with bits [4:1] that differ
+  from the current ones (bits [4:1] may not change while the table is on,
+  and bit 5 may change whether it is on or off);
 - it writes ``control`` with both slices of a pair off;
 - it waits for quiescence while the table is in probe mode.
+
+A refused packet is answered with status 7 and counted in ``refused`` (see
+Counter freeze). It has no other effect, so a refused write of ``control``
+leaves bit 5 as it was too.
 
 Turning the table off (bit 0 from 1 to 0) drops every stored result and every
 queued delete, deliberately. Turning it on starts with an empty table. A write
