@@ -584,9 +584,12 @@ Obligations of the neighbours
 Version
 -------
 
-This is version 1.1 of the specification, which releases 1.1 and 1.2 of the
-design implement. Release 1.1 was made as an ECO on the layouts of release
-1.0. Release 1.2 is a new layout of the same function.
+This is version 1.2.1 of the specification, which release 1.2.1 of the
+design implements. Releases 1.1 and 1.2 implement version 1.1. Release 1.1
+was made as an ECO on the layouts of release 1.0, and release 1.2 is a new
+layout of the same function. Release 1.2.1 is made as an ECO in the metal
+layers of release 1.2's top, with the top's spare cells, and keeps the slices
+of release 1.2.
 
 =======  ==================================================================
 Version  Changes
@@ -597,6 +600,12 @@ Version  Changes
          above 8, or writes index 3 to 8, is refused (above 6, and 3 to 6,
          in 1.0). States what a counter read returns when an event of that
          counter is counted on the same edge.
+1.2.1    Adds bit 5 of ``control``, which freezes the six counters
+         (section Counter freeze). ``control`` reads bits [63:6] as zero,
+         and a write ignores them ([63:5] in 1.1). The refusal rule of
+         ``control`` names bits [4:1], which may not change while the table
+         is on. Its effect on bits [4:0] is that of 1.1, and bit 5 may
+         change whether the table is on or off.
 =======  ==================================================================
 
 RTL freeze
@@ -625,6 +634,13 @@ flags
 Each configuration counter        The counter's own events, and reset.
 ================================  ===========================================
 
-After the freeze, a change to ``rtl/`` or to this document needs a reason
-from a sign-off report, a review or a failing test, and its commit names
-that reason.
+Release 1.2.1 is the RTL of release 1.2 with ``eco/rtl.patch`` applied to a
+copy, as release 1.1 was, so that ``rtl/`` still rebuilds release 1.2. The
+patch touches the register block alone: a flop for bit 5, the read of
+index 0, the enables of the clock gates of ``replayed``, ``refused``,
+``retried`` and ``full_waits``, and the steps of ``absorbed`` and
+``unmatched``. This document describes the patched RTL.
+
+After the freeze, a change to ``rtl/``, to ``eco/rtl.patch`` or to this
+document needs a reason from a sign-off report, a review or a failing test,
+and its commit names that reason.
