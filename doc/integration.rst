@@ -23,6 +23,25 @@ that release 1.1 kept. "Hand-off" means ``make handoff`` and its read-back
 derated by 10%, so every timing figure on a path through an SRAM is an
 estimate.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a functional ECO in the metal layers of release 1.2's top,
+made with the top's spare cells. For the chip, this changes:
+
+- **Register map.** Bit 5 of ``control`` (index 0) freezes the six counters
+  (indices 3 to 8) while it is 1, so that you can read them one packet at a
+  time and get values from a single moment. Reset clears it, and the reset
+  value of ``control`` stays ``0x1F``. Bits [63:6] read as zero and are
+  ignored on a write. Bit 5 can be written whether the table is on or off,
+  while bits [4:1] still may not change with the table on. See the interface
+  specification, sections Registers, Counter freeze and Refusals.
+- **Software that set bit 5.** Releases 1.0 to 1.2 ignored bit 5 of a
+  ``control`` write. Software that wrote a one there, with a write of all
+  ones for example, now freezes the counters, and they keep their values
+  until a write clears the bit. Write bit 5 as 0 unless you mean to freeze
+  them.
+
 Release 1.2
 -----------
 
