@@ -459,3 +459,70 @@ covers it.
      - Minor
      - A clock gate for each counter, opened by its events and in reset.
      - Bench and the wrap test of the register block; equivalence
+
+Change review of release 1.2.1
+------------------------------
+
+The counter freeze of release 1.2.1 and its metal-only ECO were reviewed by
+one pass, given the requirements, the released specification, the register
+RTL, the spare and scan plans and the ECO scripts of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The refusal rule said that only bit 0 of ``control`` may change while
+       the table is on. A model written from it refuses a write of ``0x3F``
+       that the RTL accepts, and the counters could not be frozen while the
+       table runs.
+     - Serious
+     - The rule names bits [4:1], which may not change with the table on.
+       Bit 5 may change either way, and a refused write changes nothing,
+       bit 5 included.
+     - The interface specification, section Refusals; the bench's directed
+       write of ``0x3F``
+   * - G2
+     - The spare flop's only output is inverted, so the chain that gains the
+       freeze flop reaches ``scan_out`` inverted and fails the top's upright
+       check.
+     - Serious
+     - Every chain is kept upright at ``scan_out``, for example with a spare
+       inverter behind the freeze flop.
+     - The top's scan check and scan shift on the ECO database
+   * - G3
+     - At the top, a replay, a full-set wait, an absorbed duplicate or
+       another packet's refusal never falls on a configuration write's edge,
+       since a write waits for a quiescent table and takes the one outcome
+       of its stage. Neither does an unmatched completion or a status-5
+       response, since the spine's own response queue takes one response an
+       edge. The edge rules for such events cannot be tested at the top.
+     - Moderate
+     - The specification states that only the pending step of ``absorbed``
+       and ``unmatched`` can fall on a write's edge at the top, with the
+       reason for each counter. The register block is tested with events on
+       the writes' own edges.
+     - The interface specification, section Counter freeze; the bench's
+       before-and-after runs; the register block's module test of exact
+       coincidence
+   * - G4
+     - The lock compares ``tb/``, not the patched bench, so a patch that
+       dropped a check would pass unseen.
+     - Moderate
+     - The bench patch only adds runs and checks. Every expected value of
+       the 1.2 bench that it changes is listed in the ECO's run record with
+       the rule of the specification that changes it.
+     - The bench patch and the ECO's run record; the lock item of
+       ``eot_top_eco``, which includes ``signoff/eot_top.limits.toml``
+   * - G5
+     - With a low tie only, an AO32 whose unused input of the three-input
+       AND is tied low loses that term and computes its other term alone.
+     - Serious
+     - An unused input of an OR term is tied low, and an unused input of an
+       AND term is joined to another input of the same term.
+     - The spare tying rule; equiv on the ECO top
