@@ -1,4 +1,4 @@
-"""Floorplan and scan checks of the placed slice."""
+"""Floorplan and scan checks of the placed slice, and of its final layout."""
 
 import argparse
 import os
@@ -85,6 +85,10 @@ def is_cell(inst):
     return not inst.getMaster().isBlock()
 
 
+def is_filler(inst):
+    return inst.getMaster().getType() == "CORE_SPACER"
+
+
 def is_physical_only(inst):
     return inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER")
 
@@ -130,11 +134,13 @@ def check_placed_utilization(checks, placed):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     keepout_area = union_area([area for inst, halo, area in macro_keepouts(placed)] + placement_blockages(placed))
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                    for inst in placed.getInsts() if is_cell(inst))
+                    for inst in placed.getInsts() if is_cell(inst) and not is_filler(inst))
+    fill_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                    for inst in placed.getInsts() if is_cell(inst) and is_filler(inst))
     utilization = 100.0 * cell_area / (core_area - keepout_area)
     checks.report("placed utilization", utilization < 100.0,
-                  f"{utilization:.1f}% with taps, scan flops and repair buffers "
-                  f"({cell_area / dbu / dbu:.0f} um2 of cells)")
+                  f"{utilization:.1f}% with taps, scan flops and repair buffers, without fill "
+                  f"({cell_area / dbu / dbu:.0f} um2 of cells, {fill_area / dbu / dbu:.0f} um2 of fill)")
 
 
 def check_keepouts(checks, placed, settings):
@@ -260,8 +266,10 @@ def check_scan(checks, placed, chains, settings):
         else:
             port = placed.findBTerm(chain["scan_out"])
             source, inverted = trace_driver(port)
-            if source != previous or (inversions + inverted) % 2:
+            if source != previous:
                 broken.append(f"{chain['scan_out']} from {previous[1]}")
+            elif (inversions + inverted) % 2:
+                broken.append(f"{chain['scan_out']} inverted")
     checks.report("chain wiring", bool(chains) and not broken,
                   f"{len(chains) - len(broken)} of {len(chains)} chains joined from scan_in through every flop "
                   f"to scan_out, upright" + (f", broken: {broken}" if broken else ""))
@@ -283,8 +291,10 @@ def trace_driver(term):
             return None, inverted
         inst = drivers[0].getInst()
         master = inst.getMaster().getName()
-        if re.match(r"^(BUF|HB)", master) or re.match(r"^INV", master):
-            inverted += 1 if master.startswith("INV") else 0
+        # Repair after the clock tree may put clock inverters (CKINVDC) on a
+        # chain, which the chain tracer passes as it does any inverter.
+        if re.match(r"^(BUF|HB|INV|CKINV)", master):
+            inverted += 1 if master.startswith(("INV", "CKINV")) else 0
             data = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
             net = data[0].getNet() if len(data) == 1 else None
             continue
@@ -317,13 +327,58 @@ def check_layers(checks, placed, settings):
                   "no pin or supply strap above M5" if not above else f"above M5: {sorted(above)[:5]}")
 
 
+def check_wiring(checks, placed, routed):
+    tech = placed.getDataBase().getTech()
+    limit = tech.findLayer("M5")
+    decoder = odb.dbWireDecoder()
+    shapes = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+              odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT)
+    segments = {}
+    above = set()
+    wired = 0
+    nets = 0
+    for net in placed.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        nets += 1
+        wire = net.getWire()
+        if wire is None:
+            continue
+        wired += 1
+        decoder.begin(wire)
+        while True:
+            operation = decoder.next()
+            if operation == odb.dbWireDecoder.END_DECODE:
+                break
+            if operation in shapes:
+                layer = decoder.getLayer()
+            elif operation == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            elif operation == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
+            else:
+                continue
+            segments[layer.getName()] = segments.get(layer.getName(), 0) + 1
+            if layer.getRoutingLevel() > limit.getRoutingLevel():
+                above.add(f"{net.getName()} on {layer.getName()}")
+
+    # A layout given as routed must carry signal wires, so that an unrouted
+    # DEF is never taken for one that keeps to the layers
+    levels = sorted(segments, key=lambda name: tech.findLayer(name).getRoutingLevel())
+    figure = f"{wired} of {nets} signal nets wired, " + (
+        f"wires and vias on {', '.join(levels)}" if levels else "no signal wire in the layout")
+    checks.report("signal wiring layers", not above and (wired > 0 or not routed),
+                  figure + ", limit M5" + (f"; above M5: {sorted(above)[:5]}" if above else ""))
+
+
 def main():
     # OpenROAD's Python passes the script's own words after its name
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the flow's settings of the slice")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before scan swap")
-    parser.add_argument("--placed", required=True, help="DEF of the placed slice")
+    parser.add_argument("--placed", required=True, help="DEF of the placed or the final slice")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed and must carry signal wires")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--spares", required=True, help="the stage's list of spare cells with their flags")
     args = parser.parse_args(sys.argv[1:])
@@ -342,6 +397,7 @@ def main():
     check_pins(checks, placed)
     check_scan(checks, placed, chains, settings)
     check_layers(checks, placed, settings)
+    check_wiring(checks, placed, args.routed)
     check_spares(checks, placed, float(setting(settings, "SLICE_SPARE_SHARE")),
                  read_mix(setting(settings, "SLICE_SPARE_MIX"), setting(settings, "SLICE_SPARE_TIE")),
                  {name for chain in chains for name in chain["flops"]}, args.spares)
