@@ -195,7 +195,8 @@ slice-release: $(SLICE)/11_final.odb $(SLICE)/$(SLICE_DESIGN).gds $(SLICE_SOURCE
 	$(SIGNOFF) run signoff/$(SLICE_DESIGN).toml --release -j $(THREADS) -D slice_build=$(SLICE) \
 	  --out $(BUILD)/signoff_release/$(SLICE_DESIGN)
 
-.PHONY: slice-gate slice-synth slice-floorplan slice-place slice-timing slice-check slice-equiv slice-early slice-image
+.PHONY: slice-gate slice-synth slice-floorplan slice-place slice-timing slice-check slice-final-check slice-equiv
+.PHONY: slice-early slice-image
 .PHONY: slice-cts slice-route slice-final slice-final-timing slice-gds slice-views slice-sources slice-signoff
 slice-synth: $(SLICE)/synth/$(SLICE_DESIGN).v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -233,6 +234,15 @@ slice-check: $(SLICE)/6_place.odb
 	  --config flow/slice/config.mk --lef $(TECH_LEF) $(CELL_LEF_FILES) $(SLICE_MACRO_LEF_FILES) \
 	  --floorplan $(SLICE)/2_floorplan.def --placed $(SLICE)/6_place.def --chains $(SLICE_REPORTS)/scan_chains.txt \
 	  --spares $(SLICE)/6_place.spares
+
+# The same checks on the final slice: fill counts in no utilization, the
+# chains are the ones traced on the final database, since they are reordered
+# once the clock tree is built, and every signal wire must lie on M5 or below
+slice-final-check: $(SLICE)/11_final.odb $(SLICE_REPORTS)/scan_chains_final.txt
+	$(OPENROAD) -python -no_init -exit flow/checks/check_slice.py \
+	  --config flow/slice/config.mk --lef $(TECH_LEF) $(CELL_LEF_FILES) $(SLICE_MACRO_LEF_FILES) \
+	  --floorplan $(SLICE)/2_floorplan.def --placed $(SLICE)/11_final.def --routed \
+	  --chains $(SLICE_REPORTS)/scan_chains_final.txt --spares $(SLICE)/11_final.spares
 
 # Early sign-off of the constraints and taps on the placed slice
 SIGNOFF ?= signoff
