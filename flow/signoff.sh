@@ -29,6 +29,7 @@ step() {
 # Build the slice to GDS and its views
 step slice-build make slice-final slice-views slice-sources slice-equiv
 step slice-check make slice-check
+step slice-final-check make slice-final-check
 
 # Sign off the slice, then run its own checks
 step slice-signoff make slice-signoff
