@@ -196,7 +196,7 @@ slice-release: $(SLICE)/11_final.odb $(SLICE)/$(SLICE_DESIGN).gds $(SLICE_SOURCE
 	  --out $(BUILD)/signoff_release/$(SLICE_DESIGN)
 
 .PHONY: slice-gate slice-synth slice-floorplan slice-place slice-timing slice-check slice-final-check slice-equiv
-.PHONY: slice-early slice-image
+.PHONY: slice-final-check-faults slice-early slice-image
 .PHONY: slice-cts slice-route slice-final slice-final-timing slice-gds slice-views slice-sources slice-signoff
 slice-synth: $(SLICE)/synth/$(SLICE_DESIGN).v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -243,6 +243,10 @@ slice-final-check: $(SLICE)/11_final.odb $(SLICE_REPORTS)/scan_chains_final.txt
 	  --config flow/slice/config.mk --lef $(TECH_LEF) $(CELL_LEF_FILES) $(SLICE_MACRO_LEF_FILES) \
 	  --floorplan $(SLICE)/2_floorplan.def --placed $(SLICE)/11_final.def --routed \
 	  --chains $(SLICE_REPORTS)/scan_chains_final.txt --spares $(SLICE)/11_final.spares
+
+# The final check failing on faulty copies of the final slice
+slice-final-check-faults: $(SLICE)/11_final.odb $(SLICE_REPORTS)/scan_chains_final.txt
+	python3 tests/flow/test_check_slice.py --final --build $(BUILD)
 
 # Early sign-off of the constraints and taps on the placed slice
 SIGNOFF ?= signoff

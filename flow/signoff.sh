@@ -53,7 +53,7 @@ step top-flat-ir make top-flat-ir
 step top-power-table make top-power-table
 
 # Show each own check failing on faulty inputs
-step own-faults make own-faults scan-faults flat-ir-faults power-faults
+step own-faults make own-faults scan-faults flat-ir-faults power-faults slice-final-check-faults
 
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong
