@@ -490,11 +490,31 @@ input off its tie, on spares moved out of reach and on a share of 4% in the
 settings. On the slice of run ``slice-route-10`` it fails the utilization at
 35.6%. The slice of run ``spare-1`` passes all 17 checks.
 
+``make slice-final-check`` runs the same checks on the final DEF, and
+``make signoff`` runs it after the slice's layout. The chains are read as
+``flow/scan/chains.tcl`` traces them on the final database, because they are
+reordered once the clock tree is built. Fill counts in no utilization, and
+the trace from one flop to the next passes the buffers, hold buffers and
+inverters that repair adds, clock inverters (CKINVDC) among them. The final
+DEF must also carry signal wires, every one of them on M5 or below. The
+final slice of run ``release-1.2`` passes all 18 checks, at a placed
+utilization of 94.3% without fill. Counted with its fill, it read 127.2%.
+
+Both forms of the fault test show a chain through two clock inverters
+passing and one through a single inverter failing, since it reaches
+``scan_out`` inverted. CI runs the test on the placed slice. ``make
+slice-final-check-faults``, which ``make signoff`` runs, gives it the final
+slice (``--final``), where it also fails on every filler swapped for a
+logic cell, on the chains of placement, on one signal wire lifted to M6 and
+on a layout without signal wires.
+
 =======================  ==================================================
 Check                    Target
 =======================  ==================================================
 Starting utilization     54% within 1 point of the core less the SRAMs and
                          their halos, from the floorplan's DEF
+Placed utilization       below 100% of the core less the SRAMs, their halos
+                         and the blockages, without fill
 Keep-outs                a halo of at least 2 um on every macro, and no
                          standard cell inside one
 Pin sides                every signal port on the east edge, with its pin
@@ -504,8 +524,10 @@ Scan chains              four chains, lengths within one flop, every flop
                          but the spare flops on exactly one chain, and each
                          chain joined from ``scan_in`` through every flop to
                          ``scan_out``, upright
-Routing layers           the flow's top signal layer is M5, and no pin or
-                         supply strap lies above M5
+Routing layers           the flow's top signal layer is M5, no pin or
+                         supply strap lies above M5, and on the final
+                         layout every signal wire and via lies on M5 or
+                         below
 Spare cells              spare cells of 2% of the logic's area within half a
                          point, every cluster with the whole mix, every
                          logic cell within 25 um of every cell of a cluster,
