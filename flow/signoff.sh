@@ -29,6 +29,7 @@ step() {
 # Build the slice to GDS and its views
 step slice-build make slice-final slice-views slice-sources slice-equiv
 step slice-check make slice-check
+step slice-final-check make slice-final-check
 
 # Sign off the slice, then run its own checks
 step slice-signoff make slice-signoff
@@ -52,7 +53,7 @@ step top-flat-ir make top-flat-ir
 step top-power-table make top-power-table
 
 # Show each own check failing on faulty inputs
-step own-faults make own-faults scan-faults flat-ir-faults power-faults
+step own-faults make own-faults scan-faults flat-ir-faults power-faults slice-final-check-faults
 
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong
