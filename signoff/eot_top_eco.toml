@@ -46,3 +46,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the spine's flops are swapped for scan flops after the floorplan and stitched, with the slices' chains, after global placement"
+
+# ECO start and goals
+# The start is the released 1.2 top. The change is made in the metal layers
+# alone: the base layers (every cell and filler in its place), ports, pins,
+# pin order and outline stay, and so does the clock tree but for the spare
+# flop that takes the freeze bit. M8, M9 and the vias that land on them are
+# held whole.
+[frozen]
+start = "$top_build/11_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_c26_s0_SDFHx1_0"]
+reason = "the spare flop that holds bit 5 of control is a new sink of the clock leaf of control[4:0]"
+
+# Goals from the patch, set before the first sign-off run: ten spare cells
+# are rewired and no cell is added, removed, moved or resized; 34 nets change
+# their pins (ten new nets, seven whose endpoints move to the patch, the
+# sources that gain a spare input, the clock leaf and scan enable that gain
+# the spare flop, and seven spare sets' tie nets) and are routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34

@@ -1,12 +1,12 @@
-# Layout ECO on the released top
+# Metal-only ECO on the released top
 #
-# The patch is computed from the released top's routed netlist and the
-# syntheses of the released and of the patched RTL. An ECO brings its own
+# The patch maps the changed logic of the patched synthesis onto the
+# released top's spare cells and rewires them, so that no cell is added,
+# removed, moved or resized. Only the patch's nets are routed again: every
+# other routed net is handed to the router as a special net, and the patch's
+# wires are copied back into the released layout. An ECO brings its own
 # sign-off configuration, signoff/eot_top_eco.toml, with a [frozen] table and
-# its goals. The edit stage makes it on
-# the released top's final database; extraction, a repair round by sizes and
-# thresholds alone, and fill follow. Every stage redoes on a change of its
-# inputs' content.
+# its goals. Every stage redoes on a change of its inputs' content.
 #
 # The ECO's folder is laid out as a top's, with its last stage named
 # 11_final, so that the top's own rules for reports, flat timing, GDS, checks
@@ -21,61 +21,82 @@ ECO_LAYOUT_STAMPS := $(ECO_LAYOUT)/stamps
 ECO_LAYOUT_LOGS := $(ECO_LAYOUT)/logs
 ECO_LAYOUT_REPORTS := $(ECO_LAYOUT)/reports
 ECO_PATCH := $(ECO_LAYOUT)/patch.tcl
-
-# New registers that one clock leaf and one scan enable net may take
-ECO_LEAF_LOADS := 4
-ECO_ENABLE_LOADS := 1
-
+ECO_NETS := $(ECO_LAYOUT)/patch_nets.txt
 ECO_SYNTH := $(ECO)/synth/$(TOP_DESIGN).v
 ECO_ENV = $(TOP_ENV) REPORTS_DIR=$(ECO_LAYOUT_REPORTS)
 
-# The patch: what to add, remove and rewire
+# Registers whose clock leaf the new register takes, and the highest layer
+# of the patch's new wires
+ECO_BESIDE := u_spine.u_config.control*
+ECO_TOP_LAYER := M3
+
+# The patch: spares used, their connections and the pins moved
 $(ECO_LAYOUT_STAMPS)/patch.stamp: FORCE eco-synth $(ECO_START).odb
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco/patch.py $(ECO_START).v $(ECO_START).def $(BUILD)/$(TOP_DESIGN)/synth/$(TOP_DESIGN).v $(ECO_SYNTH) \
-	  $(SLOW_LIB_FILES) $(TOP_SLICE_LIB)
+	@$(STAMP) $@ flow/eco/spare_map.py flow/eco/patch.py $(ECO_START).v $(ECO_START).def $(ECO_START).spares \
+	  $(BUILD)/$(TOP_DESIGN)/reports/scan_chains_final.txt $(ECO_SYNTH) $(SLOW_LIB_FILES) $(TOP_SLICE_LIB) \
+	  --text '$(ECO_BESIDE)'
 
 $(ECO_PATCH): $(ECO_LAYOUT_STAMPS)/patch.stamp
 	@mkdir -p $(ECO_LAYOUT_LOGS) $(ECO_LAYOUT_REPORTS)
-	@echo "eco: patch"
-	@python3 flow/eco/patch.py --old $(ECO_START).v --old-def $(ECO_START).def \
-	  --base $(BUILD)/$(TOP_DESIGN)/synth/$(TOP_DESIGN).v --new $(ECO_SYNTH) --liberty $(SLOW_LIB_FILES) $(TOP_SLICE_LIB) \
-	  --tcl $@.new --summary $(ECO_LAYOUT_REPORTS)/patch.json > $(ECO_LAYOUT_LOGS)/patch.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT_LOGS)/patch.log; exit 1; }
+	@echo "eco: spare map"
+	@python3 flow/eco/spare_map.py --old $(ECO_START).v --old-def $(ECO_START).def --spares $(ECO_START).spares \
+	  --chains $(BUILD)/$(TOP_DESIGN)/reports/scan_chains_final.txt --new $(ECO_SYNTH) --beside '$(ECO_BESIDE)' \
+	  --liberty $(SLOW_LIB_FILES) $(TOP_SLICE_LIB) --tcl $@.new --report $(ECO_LAYOUT_REPORTS)/patch.json \
+	  > $(ECO_LAYOUT_LOGS)/patch.log 2>&1 || { tail -20 $(ECO_LAYOUT_LOGS)/patch.log; exit 1; }
 	@mv $@.new $@
-	@grep "endpoints compared\|cells to add\|routed equivalent" $(ECO_LAYOUT_LOGS)/patch.log
+	@grep "endpoints change\|spares,\|chain " $(ECO_LAYOUT_LOGS)/patch.log
 
-# Stages on the database: name, script, input, extra inputs, stage before, settings
-define eco_stage
-$(ECO_LAYOUT_STAMPS)/$(1).stamp: $(5) $(4) FORCE
-	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) $(TOP_COMMON) $(4) $(TOP_SLICE_LEF) $(TOP_SLICE_BUDGET_LIB) $(TOP_PLATFORM) $(5) \
-	  --text "$(PNR_VERSION)" --text '$(ECO_ENV)' --text '$(6)'
+# Rewire the spares on the released database
+$(ECO_LAYOUT_STAMPS)/1_edit.stamp: $(ECO_LAYOUT_STAMPS)/patch.stamp FORCE
+	@$(STAMP) $@ flow/eco/spare_edit.tcl $(TOP_COMMON) $(ECO_PATCH) $(ECO_START).odb --text "$(PNR_VERSION)"
 
-$(ECO_LAYOUT)/$(1).odb: THREADS := $(TOP_THREADS)
-$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT_STAMPS)/$(1).stamp $(3)
-	@mkdir -p $(ECO_LAYOUT_LOGS) $(ECO_LAYOUT_REPORTS)
-	@echo "eco layout: $(1)"
-	@$$(ECO_ENV) $(6) INPUT=$(3) OUTPUT=$$@ $$(PNR) $(2) > $(ECO_LAYOUT_LOGS)/$(1).log 2>&1 \
-	  || { tail -30 $(ECO_LAYOUT_LOGS)/$(1).log; exit 1; }
-	@grep -h "^[a-z ]*: " $(ECO_LAYOUT_LOGS)/$(1).log | grep -v "^stamp\|^read\|^wrote" | tail -14 || true
-endef
+$(ECO_LAYOUT)/1_edit.odb: THREADS := $(TOP_THREADS)
+$(ECO_LAYOUT)/1_edit.odb: $(ECO_LAYOUT_STAMPS)/1_edit.stamp $(ECO_PATCH)
+	@echo "eco layout: 1_edit"
+	@$(ECO_ENV) INPUT=$(ECO_START).odb OUTPUT=$@ PATCH=$(ECO_PATCH) NETS=$(ECO_NETS) $(PNR) flow/eco/spare_edit.tcl \
+	  > $(ECO_LAYOUT_LOGS)/1_edit.log 2>&1 || { tail -30 $(ECO_LAYOUT_LOGS)/1_edit.log; exit 1; }
+	@grep "^eco: " $(ECO_LAYOUT_LOGS)/1_edit.log
 
-# Extraction of a stage, read at both corners
-define eco_extract
-$(ECO_LAYOUT)/$(1).spef: THREADS := $(TOP_THREADS)
-$(ECO_LAYOUT)/$(1).spef: $(ECO_LAYOUT)/$(1).odb flow/top/extract.tcl
-	@echo "eco extraction: $(1)"
-	@$$(ECO_ENV) RCX_RULES=$(RCX_RULES) INPUT=$$< OUTPUT=$$@ $$(PNR) flow/top/extract.tcl \
-	  > $(ECO_LAYOUT_LOGS)/$(1)_extract.log 2>&1 || { tail -30 $(ECO_LAYOUT_LOGS)/$(1)_extract.log; exit 1; }
-endef
+# Route the patch's nets with every other net held
+$(ECO_LAYOUT)/2_held.def: $(ECO_LAYOUT)/1_edit.odb flow/eco/hold_nets.py
+	@python3 flow/eco/hold_nets.py hold --def $(ECO_LAYOUT)/1_edit.def --nets $(ECO_NETS) --tech-lef $(TECH_LEF) \
+	  --output $@.new > $(ECO_LAYOUT_LOGS)/2_held.log 2>&1 || { tail -5 $(ECO_LAYOUT_LOGS)/2_held.log; exit 1; }
+	@mv $@.new $@
+	@cat $(ECO_LAYOUT_LOGS)/2_held.log
 
-$(eval $(call eco_stage,1_edit,flow/eco/eco.tcl,$(ECO_START).odb,flow/scan/reorder.tcl $(ECO_PATCH),$(ECO_LAYOUT_STAMPS)/patch.stamp,\
-  PATCH=$(ECO_PATCH) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_ENABLE_LOADS=$(ECO_ENABLE_LOADS)))
-$(eval $(call eco_extract,1_edit))
-$(eval $(call eco_stage,2_repair,flow/eco/repair.tcl,$(ECO_LAYOUT)/1_edit.odb,flow/reference.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(ECO_LAYOUT)/1_edit.spef,\
-  $(ECO_LAYOUT_STAMPS)/1_edit.stamp,$(TOP_VIEW_ENV) SPEF=$(ECO_LAYOUT)/1_edit.spef))
-$(eval $(call eco_stage,11_final,flow/top/final.tcl,$(ECO_LAYOUT)/2_repair.odb,,$(ECO_LAYOUT_STAMPS)/2_repair.stamp,FILL_CELLS="$(FILL_CELLS)"))
+$(ECO_LAYOUT_STAMPS)/2_route.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/eco/spare_route.tcl $(TOP_COMMON) --text "$(PNR_VERSION)" --text '$(ECO_TOP_LAYER)'
+
+$(ECO_LAYOUT)/2_route.def: THREADS := $(TOP_THREADS)
+$(ECO_LAYOUT)/2_route.def: $(ECO_LAYOUT_STAMPS)/2_route.stamp $(ECO_LAYOUT)/2_held.def
+	@echo "eco layout: 2_route"
+	@$(ECO_ENV) ECO_TOP_LAYER=$(ECO_TOP_LAYER) INPUT=$(ECO_LAYOUT)/2_held.def OUTPUT=$@ $(PNR) flow/eco/spare_route.tcl \
+	  > $(ECO_LAYOUT_LOGS)/2_route.log 2>&1 || { tail -30 $(ECO_LAYOUT_LOGS)/2_route.log; exit 1; }
+	@grep "^eco route: " $(ECO_LAYOUT_LOGS)/2_route.log
+
+# Copy the patch's wires into the released layout, and read it back
+$(ECO_LAYOUT)/3_splice.def: $(ECO_LAYOUT)/2_route.def flow/eco/hold_nets.py
+	@python3 flow/eco/hold_nets.py splice --def $(ECO_LAYOUT)/1_edit.def --routed $(ECO_LAYOUT)/2_route.def \
+	  --nets $(ECO_NETS) --drc $(ECO_LAYOUT_REPORTS)/eco_route_drc.rpt --output $@.new \
+	  > $(ECO_LAYOUT_LOGS)/3_splice.log 2>&1 || { cat $(ECO_LAYOUT_LOGS)/3_splice.log; exit 1; }
+	@mv $@.new $@
+	@cat $(ECO_LAYOUT_LOGS)/3_splice.log
+
+$(ECO_LAYOUT_STAMPS)/11_final.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/eco/spare_final.tcl $(TOP_COMMON) --text "$(PNR_VERSION)"
+
+$(ECO_LAYOUT)/11_final.odb: THREADS := $(TOP_THREADS)
+$(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT_STAMPS)/11_final.stamp $(ECO_LAYOUT)/3_splice.def
+	@echo "eco layout: 11_final"
+	@python3 -c 'import json, sys; print("\n".join(s["spare"] for s in json.load(open(sys.argv[1]))["spares"]))' \
+	  $(ECO_LAYOUT_REPORTS)/patch.json > $(ECO_LAYOUT)/used_spares.txt
+	@$(ECO_ENV) INPUT=$(ECO_LAYOUT)/3_splice.def OUTPUT=$@ USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
+	  $(PNR) flow/eco/spare_final.tcl > $(ECO_LAYOUT_LOGS)/11_final.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT_LOGS)/11_final.log; exit 1; }
+	@grep "^eco final: " $(ECO_LAYOUT_LOGS)/11_final.log
 
 # The top's rules on the ECO's folder
 ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(ECO_LAYOUT) TOP_FINAL_GIVEN=1 TOP_VIEWS=$(BUILD)/$(TOP_DESIGN)/views \

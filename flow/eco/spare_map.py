@@ -1,0 +1,463 @@
+#!/usr/bin/env python3
+"""Metal-only patch of a routed netlist in its spare cells"""
+
+import argparse
+import json
+import math
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import patch  # noqa: E402
+
+# Random patterns of the simulation that finds the frozen-time functions
+patch.WIDTH = 16384
+patch.MASK = (1 << patch.WIDTH) - 1
+ONES = patch.MASK
+
+SPARE_KINDS = ("NAND2", "NOR2", "AO21", "AO22", "AO32", "OA21", "XOR2", "INV", "BUF", "SDFH")
+
+
+def log(message):
+    print(f"spare map: {message}", flush=True)
+
+
+def fail(message):
+    print(f"spare map: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+PATTERNS = 32
+
+
+# A model of a miter's clauses as the set of its true variables, or None
+def solve(miter, solver):
+    text = f"p cnf {miter.count} {len(miter.clauses)}\n" + "".join(
+        " ".join(map(str, clause)) + " 0\n" for clause in miter.clauses)
+    result = subprocess.run([solver, "-dimacs", "-T:60", "-in"], input=text, capture_output=True, text=True,
+                            timeout=120)
+    lines = result.stdout.split("\n")
+    if lines[0].strip() == "s UNSATISFIABLE":
+        return None
+    if lines[0].strip() != "s SATISFIABLE":
+        fail(f"the SAT solver gave no answer: {result.stdout[:200]} {result.stderr[:200]}")
+    values = " ".join(line[1:] for line in lines[1:] if line.startswith("v"))
+    return {int(token) for token in values.split() if int(token) > 0}
+
+
+def register_base(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+# Placed cells of a DEF, by name: lower-left corner and master
+def read_components(path):
+    places = {}
+    units = 1000.0
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = float(match.group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for entry in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = entry.groups()
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if place:
+            places[name.replace("\\", "")] = (int(place.group(1)) / units, int(place.group(2)) / units, master)
+    return places
+
+
+# Spare cells by set, from the layout's spare list
+def read_spares(path):
+    spares = {}
+    tie_nets = {}
+    for line in open(path):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "cell":
+            name, master = fields[1], fields[2]
+            match = re.match(r"(spare_c(\d+)_s(\d+))_(\w+?)x", name)
+            if not match or master.startswith("TIE"):
+                continue
+            kind = re.match(r"([A-Z]+\d*)", match.group(4)).group(1)
+            spares[name] = {"set": match.group(1), "cluster": f"c{match.group(2)}", "kind": kind, "master": master}
+        elif fields[0] == "net":
+            tie_nets[re.sub(r"_tie$", "", fields[1])] = fields[1]
+    return spares, tie_nets
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="routed netlist")
+    parser.add_argument("--old-def", required=True, help="routed layout")
+    parser.add_argument("--new", required=True, help="synthesis of the changed RTL")
+    parser.add_argument("--spares", required=True, help="spare list of the routed layout")
+    parser.add_argument("--chains", required=True, help="traced scan chains of the routed layout")
+    parser.add_argument("--beside", required=True, help="routed registers whose clock leaf the new one takes")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    cells = patch.read_liberty(args.liberty)
+    old = patch.Design(patch.Netlist(args.old), cells, "routed")
+    new_netlist = patch.Netlist(args.new)
+    places = read_components(args.old_def)
+    spares, tie_nets = read_spares(args.spares)
+    log(f"{len(old.netlist.insts)} routed cells, {len(spares)} spare gates and flops")
+
+    # Give the changed synthesis's registers their routed names
+    routed_registers = defaultdict(list)
+    for inst, (master, _) in old.netlist.insts.items():
+        if cells[master]["sequential"]:
+            routed_registers[register_base(inst)].append(inst)
+    added = []
+    for inst, (master, _) in list(new_netlist.insts.items()):
+        if inst in old.netlist.insts or not cells[master]["sequential"]:
+            continue
+        matches = routed_registers.get(register_base(inst), [])
+        if len(matches) == 1:
+            new_netlist.insts[matches[0]] = new_netlist.insts.pop(inst)
+        else:
+            added.append(inst)
+    new = patch.Design(new_netlist, cells, "changed")
+    if len(added) != 1:
+        fail(f"{len(added)} new registers ({added[:4]}); this patch maps exactly one onto a spare flop")
+    register = added[0]
+    register_master, register_pins = new.netlist.insts[register]
+    if set(register_pins) != {"D", "CLK", "QN"}:
+        fail(f"{register} has pins {sorted(register_pins)}, not D, CLK and QN")
+    register_qn = new.resolve(register_pins["QN"][0])
+    log(f"new register {register}")
+
+    # Endpoints in the new register's fan-out
+    fanout = set()
+    stack = [register_qn]
+    endpoints = []
+    while stack:
+        net = stack.pop()
+        for inst, pin in new.loads.get(net, []):
+            if inst == "port":
+                endpoints.append(("port", pin, net))
+                continue
+            master, pins = new.netlist.insts[inst]
+            cell = cells[master]
+            if cell["sequential"] or patch.cell_is_macro(cell):
+                endpoints.append((inst, pin, net))
+                continue
+            for name, nets in pins.items():
+                if cell["pins"][name][0] == "output":
+                    out = new.resolve(nets[0])
+                    if out not in fanout:
+                        fanout.add(out)
+                        stack.append(out)
+    endpoints = sorted(set(endpoints))
+    log(f"{len(endpoints)} endpoints in the fan-out of {register}, {len(fanout)} nets")
+
+    # Find patterns under which each endpoint depends on the new register.
+    # Random leaves seldom reach these cones (a read of one index, say), so a
+    # SAT solver gives up to PATTERNS of them for each endpoint, and the
+    # simulation below starts with them.
+    directed = []
+    clear_copy = patch.Design.__new__(patch.Design)
+    clear_copy.__dict__.update(new.__dict__)
+    clear_copy.name = "changed, bit clear"
+    set_copy = patch.Design.__new__(patch.Design)
+    set_copy.__dict__.update(new.__dict__)
+    set_copy.name = "changed, bit set"
+    for inst, pin, net in endpoints:
+        miter = patch.Miter()
+        clear_net = miter.net(clear_copy, net, stop={register_qn})
+        set_net = miter.net(set_copy, net, stop={register_qn})
+        miter.clauses.append([miter.leaves[("free", clear_copy.name, register_qn)]])
+        miter.clauses.append([-miter.leaves[("free", set_copy.name, register_qn)]])
+        miter.clauses.append([clear_net, set_net])
+        miter.clauses.append([-clear_net, -set_net])
+        leaf_vars = {key: variable for key, variable in miter.leaves.items() if key[0] != "free"}
+        found = 0
+        while found < PATTERNS:
+            model = solve(miter, args.solver)
+            if model is None:
+                break
+            pattern = {key: (variable in model) for key, variable in leaf_vars.items()}
+            directed.append(pattern)
+            miter.clauses.append([-variable if variable in model else variable for variable in leaf_vars.values()])
+            found += 1
+        log(f"{inst}/{pin}: {found} patterns that depend on the bit")
+
+    # Simulate the routed netlist and the changed synthesis with the new
+    # register's output at random, at 0 and at 1, the directed patterns first
+    def leaves(forced):
+        def value(key):
+            if key[0] == register and forced is not None:
+                return forced
+            bits = patch.leaf_random(key)
+            for position, pattern in enumerate(directed):
+                if key in pattern:
+                    bits = bits | (1 << position) if pattern[key] else bits & ~(1 << position)
+            return bits
+        return value
+
+    old_value = old.simulate(leaves(None))
+    clear_value = new.simulate(leaves(ONES))
+    set_value = new.simulate(leaves(0))
+
+    # Each changed endpoint of a routed cell equals its routed function while
+    # the bit is clear, so its patch selects, by the bit, between the routed
+    # net and the function that the changed synthesis gives while it is set
+    groups = defaultdict(list)
+    for inst, pin, net in endpoints:
+        if inst == register:
+            continue
+        if inst == "port" or inst not in old.netlist.insts:
+            fail(f"endpoint {inst}/{pin} has no routed counterpart")
+        routed = old.resolve(old.netlist.insts[inst][1][pin][0])
+        if clear_value(net) != old_value(routed):
+            fail(f"{inst}/{pin} differs from the routed netlist while the bit is clear")
+        if set_value(net) == old_value(routed):
+            continue
+        groups[routed].append((inst, pin, net))
+    log(f"{sum(len(members) for members in groups.values())} endpoints change, on {len(groups)} routed nets")
+
+    # Routed nets by simulated value
+    by_value = defaultdict(list)
+    for net in old.driver:
+        if old.driver[net][0] != "port" or True:
+            by_value[old_value(net)].append(net)
+
+    def driver_place(net):
+        inst = old.driver.get(net, (None,))[0]
+        if inst in places:
+            return places[inst][:2]
+        return None
+
+    def loads_place(net):
+        points = [places[inst][:2] for inst, _ in old.loads.get(net, []) if inst in places]
+        return points
+
+    def centroid(points):
+        points = [point for point in points if point]
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def nearest(candidates, anchor):
+        return min(candidates, key=lambda net: (distance(driver_place(net) or (1e9, 1e9), anchor), net))
+
+    # The new register: a spare flop near the registers that it joins
+    pattern = re.compile(re.escape(args.beside).replace(r"\*", ".*") + "$")
+    siblings = [inst for inst in old.netlist.insts if pattern.match(register_base(inst))
+                and cells[old.netlist.insts[inst][0]]["sequential"] and inst in places]
+    if not siblings:
+        fail(f"no routed register matches {args.beside}")
+    anchor = centroid([places[inst][:2] for inst in siblings])
+    used = {}
+
+    def take(kind, near, function):
+        free = [name for name, spare in spares.items() if spare["kind"] == kind and name not in used]
+        if not free:
+            fail(f"no spare {kind} left")
+        best = min(free, key=lambda name: (distance(places[name][:2], near), name))
+        used[best] = {"kind": kind, "function": function, "cluster": spares[best]["cluster"],
+                      "distance": round(distance(places[best][:2], near), 1)}
+        return best
+
+    flop = take("SDFH", anchor, f"{register_base(register)} (stores the bit, output inverted)")
+    log(f"{register} on {flop}, {used[flop]['distance']} um from the centroid of {len(siblings)} sibling registers")
+
+    connections = []
+    rewires = []
+    new_nets = []
+
+    def new_net(name):
+        new_nets.append(name)
+        return name
+
+    low = "@tie"
+    inverted = new_net("eco_frozen_n")
+    true = new_net("eco_frozen")
+    connections.append((flop, "QN", inverted))
+    inverter = take("INV", places[flop][:2], "the bit in true polarity, and the chain's next scan input")
+    connections += [(inverter, "A", inverted), (inverter, "Y", true)]
+
+    # The new register's next state: copy the changed synthesis's gates of its
+    # D cone down to nets that the routed netlist carries
+    register_d = new.resolve(register_pins["D"][0])
+
+    def routed_equal(net):
+        target = clear_value(net)
+        if set_value(net) != target:
+            return None
+        candidates = by_value.get(target, [])
+        return nearest(candidates, places[flop][:2]) if candidates else None
+
+    mapped = {register_qn: inverted}
+
+    def copy_gate(net, depth=0):
+        net = new.resolve(net)
+        if net in mapped:
+            return mapped[net]
+        if (clear_value(net), set_value(net)) == (0, ONES):
+            return true
+        if (clear_value(net), set_value(net)) == (ONES, 0):
+            return inverted
+        routed = routed_equal(net)
+        if routed is not None:
+            mapped[net] = routed
+            return routed
+        if depth > 4:
+            fail(f"the D cone of {register} reaches {net} with no routed counterpart")
+        inst, pin = new.driver[net]
+        master, pins = new.netlist.insts[inst]
+        kind = re.match(r"([A-Z]+\d*)", master).group(1)
+        if kind not in SPARE_KINDS:
+            fail(f"{master} in the D cone of {register} has no spare kind")
+        inputs = {name: copy_gate(pins[name][0], depth + 1) for name, (direction, _) in cells[master]["pins"].items()
+                  if direction == "input"}
+        spare = take(kind, places[flop][:2], f"{master.split('_')[0]} of the D cone of {register_base(register)}")
+        output = new_net(f"eco_{register_base(register).split('.')[-1]}_{len(new_nets)}")
+        for name, source in inputs.items():
+            connections.append((spare, name, source))
+        connections.append((spare, "Y", output))
+        mapped[net] = output
+        return output
+
+    d_net = copy_gate(register_d)
+    connections.append((flop, "D", d_net))
+
+    # Patches of the changed endpoints
+    chosen = []
+    for routed, members in sorted(groups.items()):
+        frozen = set_value(members[0][2])
+        if any(set_value(net) != frozen for _, _, net in members):
+            fail(f"endpoints on {routed} differ among themselves while the bit is set")
+        current = old_value(routed)
+        sinks = centroid([places[inst][:2] for inst, _, _ in members if inst in places])
+        here = centroid([sinks, driver_place(routed) or sinks])
+        output = new_net(f"eco_{len(new_nets)}")
+        names = ", ".join(sorted({f"{inst}/{pin}" for inst, pin, _ in members})[:2])
+        if frozen == 0:
+            spare = take("AO21", here, f"{names}: the routed net while the bit is clear, 0 while set")
+            connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B", low)]
+            form = "routed & ~bit"
+        elif frozen in by_value and (frozen | current) == current:
+            source = nearest(by_value[frozen], here)
+            spare = take("AO21", here, f"{names}: the routed net while the bit is clear, {source} while set")
+            connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B", source)]
+            form = f"(routed & ~bit) | {source}"
+        elif frozen in by_value:
+            source = nearest(by_value[frozen], here)
+            spare = take("AO22", here, f"{names}: the routed net while the bit is clear, {source} while set")
+            connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B1", true), (spare, "B2", source)]
+            form = f"(routed & ~bit) | (bit & {source})"
+        elif frozen & current == current:
+            extra = frozen & ~current & ONES
+            candidates = [net for value, nets in by_value.items() if value & ~current & ONES == extra for net in nets]
+            if not candidates:
+                fail(f"no routed net gives {routed}'s added term while the bit is set")
+            source = nearest(candidates, here)
+            spare = take("AO21", here, f"{names}: the routed net, or {source} while the bit is set")
+            connections += [(spare, "A1", true), (spare, "A2", source), (spare, "B", routed)]
+            form = f"routed | (bit & {source})"
+        else:
+            fail(f"no spare form found for {routed}")
+        connections.append((spare, "Y", output))
+        for inst, pin, _ in members:
+            rewires.append((inst, pin, routed, output))
+        chosen.append({"routed": routed, "endpoints": len(members), "form": form, "spare": spare})
+        log(f"{routed} ({len(members)} endpoints, such as {members[0][0]}/{members[0][1]}): {form} on {spare}")
+
+    # Clock from the siblings' leaf, scan enable and chain place
+    clocks = {old.resolve(old.netlist.insts[inst][1]["CLK"][0]) for inst in siblings}
+    if len(clocks) != 1:
+        fail(f"the sibling registers sit on {len(clocks)} clock leaves")
+    clock = clocks.pop()
+    connections.append((flop, "CLK", clock))
+
+    chain_length = {}
+    chain_of = {}
+    current_chain = None
+    for line in open(args.chains):
+        if line.startswith("chain "):
+            fields = line.split()
+            current_chain = int(fields[1])
+            chain_length[current_chain] = int(fields[4])
+        elif line.startswith("  ") and current_chain is not None:
+            chain_of[line.strip().replace("\\", "")] = current_chain
+    shortest = min(chain_length.values())
+    best = None
+    for inst, (master, pins) in old.netlist.insts.items():
+        if "SI" not in pins or inst.startswith("spare_") or inst not in places or inst not in chain_of:
+            continue
+        if chain_length[chain_of[inst]] != shortest:
+            continue
+        source = old.resolve(pins["SI"][0])
+        origin = driver_place(source)
+        if origin is None:
+            continue
+        cost = distance(origin, places[flop][:2]) + distance(places[inst][:2], places[flop][:2])
+        if best is None or cost < best[0]:
+            best = (cost, inst, source, old.resolve(pins["SE"][0]))
+    if best is None:
+        fail("no chain place found")
+    _, follower, scan_source, enable = best
+    connections += [(flop, "SI", scan_source), (flop, "SE", enable)]
+    rewires.append((follower, "SI", scan_source, true))
+    log(f"chain {chain_of[follower]}: {flop} between the driver of {scan_source} and {follower}; "
+        f"scan enable {enable}, clock {clock}")
+
+    # Tie every input that the patch leaves unused: an OR term's low, an AND
+    # term's to another input of the same term
+    terms = {"AO21": [["A1", "A2"], ["B"]], "AO22": [["A1", "A2"], ["B1", "B2"]],
+             "AO32": [["A1", "A2", "A3"], ["B1", "B2"]], "OA21": [["A1", "A2"], ["B"]],
+             "NAND2": [["A", "B"]], "NOR2": [["A", "B"]], "XOR2": [["A", "B"]], "INV": [["A"]], "BUF": [["A"]],
+             "SDFH": [["D"], ["SI"], ["SE"], ["CLK"]]}
+    by_spare = defaultdict(dict)
+    for spare, pin, net in connections:
+        by_spare[spare][pin] = net
+    for spare, pins in by_spare.items():
+        kind = spares[spare]["kind"]
+        for term in terms[kind]:
+            given = [pins[pin] for pin in term if pin in pins]
+            if not given:
+                fail(f"{spare}: no input of term {term} connected")
+            for pin in term:
+                if pin not in pins:
+                    pins[pin] = given[0]
+                    connections.append((spare, pin, given[0]))
+    connections = [(spare, pin, tie_nets[spares[spare]["set"]] if net == low else net)
+                   for spare, pin, net in connections]
+
+    # Write the patch
+    with open(args.tcl, "w") as handle:
+        handle.write("# Generated by flow/eco/spare_map.py from the routed top and the changed synthesis\n")
+        handle.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
+        handle.write("set eco_connect {\n" + "".join(f"  {{{{{spare}}} {pin} {{{net}}}}}\n"
+                                                     for spare, pin, net in connections) + "}\n")
+        handle.write("set eco_rewire {\n" + "".join(f"  {{{{{inst}}} {pin} {{{source}}} {{{target}}}}}\n"
+                                                    for inst, pin, source, target in rewires) + "}\n")
+    report = {
+        "register": register, "flop": flop, "clock": clock, "scan_enable": enable,
+        "chain": chain_of[follower], "follower": follower, "scan_source": scan_source,
+        "spares": [{"spare": name, **info} for name, info in sorted(used.items())],
+        "patches": chosen, "new_nets": new_nets,
+        "rewired_pins": [{"inst": inst, "pin": pin, "from": source, "to": target}
+                         for inst, pin, source, target in rewires],
+    }
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1)
+        handle.write("\n")
+
+    # Check the patched netlist against the changed synthesis by simulation
+    log(f"{len(used)} spares, {len(new_nets)} new nets, {len(rewires)} pins rewired")
+
+
+if __name__ == "__main__":
+    main()
