@@ -55,6 +55,13 @@ step top-power-table make top-power-table
 # Show each own check failing on faulty inputs
 step own-faults make own-faults scan-faults flat-ir-faults power-faults slice-final-check-faults
 
+# Release 1.2.1: the metal-only ECO in the released top's spare cells, its
+# sign-off against its start and goals, then the top's own checks on the ECO
+# layout
+step eco-build make eco-final
+step eco-signoff make eco-signoff
+step eco-checks make eco-checks
+
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong
 step config-wrap bash tools/run_config_wrap.sh

@@ -118,7 +118,7 @@ eco-final: eco-layout
 $(ECO_LAYOUT_REPORTS)/eco_timing.txt: THREADS := $(TOP_THREADS)
 $(ECO_LAYOUT_REPORTS)/eco_timing.txt: $(ECO_LAYOUT)/11_final.spef flow/eco/report.tcl flow/reference.tcl $(ECO_PATCH)
 	@$(ECO_ENV) $(TOP_VIEW_ENV) SPEF=$(ECO_LAYOUT)/11_final.spef INPUT=$(ECO_LAYOUT)/11_final.odb PATCH=$(ECO_PATCH) \
-	  CLOCKING=$(ECO_LAYOUT_REPORTS)/eco_clocking.txt OUTPUT=$@ $(PNR) flow/eco/report.tcl \
+	  BESIDE='$(ECO_BESIDE)' OUTPUT=$@ $(PNR) flow/eco/report.tcl \
 	  > $(ECO_LAYOUT_LOGS)/eco_timing.log 2>&1 || { tail -20 $(ECO_LAYOUT_LOGS)/eco_timing.log; exit 1; }
 	@cat $@
 
@@ -140,35 +140,19 @@ eco-release: eco-final
 # Every check runs, and the target fails if any of them failed.
 eco-checks: eco-final
 	@$(ECO_TOP_MAKE) -k TOP_FLOORPLAN_DEF=$(TOP)/3_scan_swap.def \
-	  top-vt top-flat-check top-scan top-flat-ir top-final-check
+	  top-vt top-flat-check top-scan top-flat-ir top-final-check top-final-pin-compare
 endif
 
-# Hand-off of release 1.1 from the ECO top, its read-back, and a compare of
-# its abstract's outline and pins with release 1.0's hand-off
+# Hand-off of release 1.2.1 from the ECO top, with its read-back and the
+# compare of its abstract's outline and pins with release 1.0's pin table
 ECO_HANDOFF ?= $(ECO)/handoff
 ECO_HANDOFF_RUN ?= unnamed
 ECO_HANDOFF_SLICE_RUN ?= unnamed
-ECO_LEF_COMPARE = python3 flow/handoff/lef_compare.py --macro $(TOP_DESIGN) \
-  --reference $(HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
 
-.PHONY: eco-handoff eco-handoff-faults
+.PHONY: eco-handoff
 eco-handoff: eco-final
 	@$(ECO_TOP_MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_RUN=$(ECO_HANDOFF_RUN) \
 	  HANDOFF_SLICE_RUN=$(ECO_HANDOFF_SLICE_RUN) handoff handoff-check
-	$(ECO_LEF_COMPARE) --candidate $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef
-
-# The compare fails on copies of the 1.1 abstract with a pin moved and with
-# a pin taken out
-eco-handoff-faults:
-	@mkdir -p $(ECO)/compare_faults
-	awk 'f==0 && /^ *RECT /{sub(/RECT +/, "RECT 1"); f=1} {print}' \
-	  $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef > $(ECO)/compare_faults/moved.lef
-	awk '/^  PIN scan_in\[0\]$$/{skip=1} !skip{print} skip && /^  END scan_in\[0\]$$/{skip=0}' \
-	  $(ECO_HANDOFF)/$(TOP_DESIGN)/$(TOP_DESIGN).lef > $(ECO)/compare_faults/missing.lef
-	$(ECO_LEF_COMPARE) --candidate $(ECO)/compare_faults/moved.lef > $(ECO)/compare_faults/moved.txt; \
-	  test $$? -eq 1 && grep "^FAIL pins changed: 1," $(ECO)/compare_faults/moved.txt
-	$(ECO_LEF_COMPARE) --candidate $(ECO)/compare_faults/missing.lef > $(ECO)/compare_faults/missing.txt; \
-	  test $$? -eq 1 && grep "^FAIL pins missing: 1, such as scan_in\[0\]" $(ECO)/compare_faults/missing.txt
 
 # Picture of the ECO: new cells red, removed released cells blue
 .PHONY: eco-image
