@@ -1,8 +1,11 @@
 # Picture of the ECO: the final ECO top's cells, with the cells that the ECO
-# added in red and the released cells that it removed in blue
+# added or used in red, the released cells that it removed in blue, and the
+# wires of its nets in yellow
 #
 # Run with klayout -zz -r flow/eco/image.py, with START (the released top's
-# final DEF), FINAL (the ECO's final DEF), LEF_FILES, OUTPUT and WIDTH.
+# final DEF), FINAL (the ECO's final DEF), LEF_FILES, OUTPUT and WIDTH; USED
+# (spare cells used, one a line) and NETS (the nets routed again) draw a
+# metal-only ECO, zoomed to its cells and wires.
 
 import os
 import re
@@ -46,11 +49,37 @@ def read_components(path):
     return die, cells
 
 
+def read_wires(path, names):
+    wires = []
+    units = 1000
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    for entry in re.findall(r"^\s*- .*?;\s*$", section, re.M | re.S):
+        if entry.split()[1] not in names:
+            continue
+        for statement in re.split(r"\bROUTED\b|\bNEW\b", entry)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+                if x == "*" and points:
+                    x = points[-1][0] * units
+                if y == "*" and points:
+                    y = points[-1][1] * units
+                points.append((float(x) / units, float(y) / units))
+            for first, second in zip(points, points[1:]):
+                wires.append((first, second))
+    return wires
+
+
 sizes = read_sizes(os.environ["LEF_FILES"].split())
 die, start = read_components(os.environ["START"])
 _, final = read_components(os.environ["FINAL"])
 added = {name for name in set(final) - set(start) if not final[name][0].startswith("FILLER")}
 removed = {name for name in set(start) - set(final) if not start[name][0].startswith("FILLER")}
+if os.environ.get("USED"):
+    added |= {line.strip() for line in open(os.environ["USED"]) if line.strip()}
+wires = read_wires(os.environ["FINAL"], {line.strip() for line in open(os.environ["NETS"])}) \
+    if os.environ.get("NETS") else []
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -61,6 +90,7 @@ kinds = {
     "cell": (layout.layer(3, 0), 0x707070),
     "removed": (layout.layer(4, 0), 0x3070ff),
     "added": (layout.layer(5, 0), 0xff3030),
+    "wire": (layout.layer(6, 0), 0xffd020),
 }
 
 
@@ -85,6 +115,8 @@ for name in removed:
 for name in added:
     master, x, y, orient = final[name]
     put("added", x - 0.3, y - 0.3, 0.9, 0.9)
+for (x1, y1), (x2, y2) in wires:
+    put("wire", min(x1, x2) - 0.1, min(y1, y2) - 0.1, abs(x2 - x1) + 0.2, abs(y2 - y1) + 0.2)
 
 shapes_file = os.environ["OUTPUT"] + ".gds"
 layout.write(shapes_file)
@@ -92,7 +124,7 @@ view = pya.LayoutView()
 view.load_layout(shapes_file, False)
 view.max_hier()
 view.clear_layers()
-for kind in ("die", "block", "cell", "removed", "added"):
+for kind in ("die", "block", "cell", "removed", "wire", "added"):
     layer, colour = kinds[kind]
     info = layout.get_info(layer)
     node = pya.LayerPropertiesNode()
@@ -105,9 +137,18 @@ for kind in ("die", "block", "cell", "removed", "added"):
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
+# Zoom to a metal-only ECO's cells and wires
+frame = die
+if wires:
+    xs = [x for wire in wires for x, _ in wire] + [final[name][1] for name in added]
+    ys = [y for wire in wires for _, y in wire] + [final[name][2] for name in added]
+    frame = (min(xs) - 10, max(die[1], min(ys) - 10), max(xs) + 10, min(die[3], max(ys) + 10))
+    view.zoom_box(pya.DBox(*frame))
+else:
+    view.zoom_fit()
 width = int(os.environ.get("WIDTH", "1600"))
-height = max(100, int(width * (die[3] - die[1]) / (die[2] - die[0])))
+height = max(100, int(width * (frame[3] - frame[1]) / (frame[2] - frame[0])))
 view.save_image(os.environ["OUTPUT"], width, height)
 os.remove(shapes_file)
-print(f"eco image: {len(added)} cells added, {len(removed)} removed, written to {os.environ['OUTPUT']}")
+print(f"eco image: {len(added)} cells added or used, {len(removed)} removed, {len(wires)} wire pieces, "
+      f"written to {os.environ['OUTPUT']}")

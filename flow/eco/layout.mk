@@ -154,8 +154,9 @@ eco-handoff: eco-final
 	@$(ECO_TOP_MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP_RUN=$(ECO_HANDOFF_RUN) \
 	  HANDOFF_SLICE_RUN=$(ECO_HANDOFF_SLICE_RUN) handoff handoff-check
 
-# Picture of the ECO: new cells red, removed released cells blue
+# Picture of the ECO: used spares red, the patch's wires yellow
 .PHONY: eco-image
 eco-image: $(ECO_LAYOUT)/11_final.odb
 	START=$(ECO_START).def FINAL=$(ECO_LAYOUT)/11_final.def LEF_FILES="$(CELL_LEF_FILES) $(TOP_SLICE_LEF)" \
-	  OUTPUT=doc/images/eot_top_eco.png WIDTH=1600 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco/image.py
+	  USED=$(ECO_LAYOUT)/used_spares.txt NETS=$(ECO_LAYOUT)/patch_nets.txt \
+	  OUTPUT=doc/images/eot_top_eco_1.2.1.png WIDTH=1200 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco/image.py
