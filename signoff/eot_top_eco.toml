@@ -12,8 +12,9 @@ top_build = "build/eot_top"
 slice_views = "build/eot_slice/views"
 slice_report = "build/signoff/eot_slice/report.json"
 
+# The patched synthesis, its new register named after its spare flop
 [files]
-synth = "$eco_build/synth/eot_top.v"
+synth = "$eco_layout/synth_named.v"
 def = "$eco_layout/11_final.def"
 gds = "$eco_layout/eot_top.gds"
 

@@ -84,6 +84,11 @@ $(ECO_LAYOUT)/3_splice.def: $(ECO_LAYOUT)/2_route.def flow/eco/hold_nets.py
 	@mv $@.new $@
 	@cat $(ECO_LAYOUT_LOGS)/3_splice.log
 
+# The patched synthesis with its new register under the spare's name, which
+# the sign-off's equivalence pairs with the spare flop
+$(ECO_LAYOUT)/synth_named.v: $(ECO_PATCH) $(ECO_SYNTH) flow/eco/name_registers.py
+	@python3 flow/eco/name_registers.py --netlist $(ECO_SYNTH) --patch $(ECO_LAYOUT_REPORTS)/patch.json --output $@
+
 $(ECO_LAYOUT_STAMPS)/11_final.stamp: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/eco/spare_final.tcl $(TOP_COMMON) --text "$(PNR_VERSION)"
@@ -106,7 +111,7 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP_DESIGN)_eco
 
 .PHONY: eco-patch eco-layout eco-final eco-signoff eco-checks
 eco-patch: $(ECO_PATCH)
-eco-layout: $(ECO_LAYOUT)/11_final.odb
+eco-layout: $(ECO_LAYOUT)/11_final.odb $(ECO_LAYOUT)/synth_named.v
 
 # Reports, flat timing and GDS of the ECO top
 eco-final: eco-layout
