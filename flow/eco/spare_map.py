@@ -6,6 +6,7 @@ import json
 import math
 import re
 import subprocess
+from itertools import combinations
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -31,6 +32,12 @@ def fail(message):
 
 
 PATTERNS = 32
+# Routed nets of equal simulated value that are tried by proof, nearest first
+CANDIDATES = 40
+# Routed nets, or their inverses, that a frozen-time term may AND together,
+# and the products of each size that are tried by proof
+MAX_LITERALS = 4
+TERMS = 200
 
 
 # A model of a miter's clauses as the set of its true variables, or None
@@ -208,6 +215,141 @@ def main():
     clear_value = new.simulate(leaves(ONES))
     set_value = new.simulate(leaves(0))
 
+    # Prove that a routed net, or the routed net joined with it as form
+    # says, equals a net of the changed synthesis with the new register's
+    # output held at a value. Equal simulation only nominates candidates:
+    # rare conditions (a write of one index, say) leave many nets equal on
+    # every pattern.
+    proofs = [0, 0]
+
+    def proven(candidate, net, held, form="alone", routed=None):
+        miter = patch.Miter()
+        copy = set_copy if held == 0 else clear_copy
+        target = miter.net(copy, net, stop={register_qn})
+        free = miter.leaves.get(("free", copy.name, register_qn))
+        if free is not None:
+            miter.clauses.append([free] if held else [-free])
+        source = miter.net(old, candidate)
+        if form == "or":
+            source = miter.gate(("or", [("pin", "a"), ("pin", "b")]), {"a": miter.net(old, routed), "b": source})
+        proofs[0] += 1
+        result = patch.prove_equal(miter, source, target, args.solver, seconds=30)
+        if result is None:
+            fail(f"the proof of {candidate} against {net} is undecided")
+        proofs[1] += bool(result)
+        return result
+
+    def proven_constant(net):
+        miter = patch.Miter()
+        target = miter.net(set_copy, net, stop={register_qn})
+        free = miter.leaves.get(("free", set_copy.name, register_qn))
+        if free is not None:
+            miter.clauses.append([-free])
+        zero = miter.gate(("const", 0), {})
+        result = patch.prove_equal(miter, zero, target, args.solver, seconds=30)
+        if result is None:
+            fail(f"the proof that {net} is 0 while the bit is set is undecided")
+        return result
+
+    def proven_term(term, net, routed):
+        miter = patch.Miter()
+        target = miter.net(set_copy, net, stop={register_qn})
+        free = miter.leaves.get(("free", set_copy.name, register_qn))
+        if free is not None:
+            miter.clauses.append([-free])
+        inputs = {f"l{index}": (-miter.net(old, name) if flip else miter.net(old, name))
+                  for index, (name, flip) in enumerate(term)}
+        both = miter.gate(("and", [("pin", name) for name in inputs]), inputs) if len(inputs) > 1 \
+            else next(iter(inputs.values()))
+        source = miter.gate(("or", [("pin", "a"), ("pin", "b")]), {"a": miter.net(old, routed), "b": both})
+        proofs[0] += 1
+        result = patch.prove_equal(miter, source, target, args.solver, seconds=30)
+        if result is None:
+            fail(f"the proof of {term} against {net} is undecided")
+        proofs[1] += bool(result)
+        return result
+
+    # Routed nets at the gates that read the given registers: the inputs of
+    # the gates up to three levels after them, where the selects that pick
+    # each register's bits join the read data
+    def select_pool(registers, levels=3):
+        pool = set()
+        frontier = set()
+        for inst in registers:
+            master, pins_of = old.netlist.insts[inst]
+            for name, nets in pins_of.items():
+                if cells[master]["pins"][name][0] == "output":
+                    frontier.add(old.resolve(nets[0]))
+        own = set(frontier)
+        for _ in range(levels):
+            following = set()
+            for net in frontier:
+                for gate, _ in old.loads.get(net, []):
+                    if gate == "port" or cells[old.netlist.insts[gate][0]]["sequential"]:
+                        continue
+                    master, pins_of = old.netlist.insts[gate]
+                    for name, nets in pins_of.items():
+                        direction = cells[master]["pins"][name][0]
+                        if direction == "input":
+                            pool.add(old.resolve(nets[0]))
+                        elif direction == "output":
+                            following.add(old.resolve(nets[0]))
+            frontier = following
+        return sorted(pool - own)
+
+    # Routed nets that carry the other inputs of the changed synthesis's
+    # gates that read the new register, in either polarity
+    def neighbour_pool():
+        found = set()
+        for gate, _ in new.loads.get(register_qn, []):
+            if gate == "port":
+                continue
+            master, pins_of = new.netlist.insts[gate]
+            for name, nets in pins_of.items():
+                if cells[master]["pins"][name][0] != "input":
+                    continue
+                net = new.resolve(nets[0])
+                if net == register_qn or set_value(net) != clear_value(net):
+                    continue
+                for value in (clear_value(net), ~clear_value(net) & ONES):
+                    found.update(by_value.get(value, [])[:CANDIDATES])
+        return sorted(found)
+
+    # Routed nets in the fan-in of the other bits of the given registers
+    def sibling_cone(insts, pins, depth=6):
+        roots = []
+        for inst, pin in zip(insts, pins):
+            pattern = re.compile(re.escape(re.sub(r"\[\d+\]([^\[]*)$", "[#]\\1", inst)).replace("\\#", r"\d+") + "$")
+            for other, (_, other_pins) in old.netlist.insts.items():
+                if other != inst and pattern.match(other) and pin in other_pins:
+                    roots.append(old.resolve(other_pins[pin][0]))
+        seen = set()
+        frontier = set(roots)
+        for _ in range(depth):
+            following = set()
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = old.driver.get(net, (None, None))[0]
+                if driver in (None, "port"):
+                    continue
+                master, pins_of = old.netlist.insts[driver]
+                if cells[master]["sequential"]:
+                    continue
+                for name, (direction, _) in cells[master]["pins"].items():
+                    if direction == "input" and name in pins_of:
+                        following.add(old.resolve(pins_of[name][0]))
+            frontier = following
+        return sorted(seen)
+
+    def first_proven(candidates, near, net, held, form="alone", routed=None):
+        ranked = sorted(candidates, key=lambda name: (distance(driver_place(name) or (1e9, 1e9), near), name))
+        for candidate in ranked[:CANDIDATES]:
+            if proven(candidate, net, held, form, routed):
+                return candidate
+        return None
+
     # Each changed endpoint of a routed cell equals its routed function while
     # the bit is clear, so its patch selects, by the bit, between the routed
     # net and the function that the changed synthesis gives while it is set
@@ -295,8 +437,7 @@ def main():
         target = clear_value(net)
         if set_value(net) != target:
             return None
-        candidates = by_value.get(target, [])
-        return nearest(candidates, places[flop][:2]) if candidates else None
+        return first_proven(by_value.get(target, []), places[flop][:2], net, ONES)
 
     mapped = {register_qn: inverted}
 
@@ -343,29 +484,101 @@ def main():
         here = centroid([sinks, driver_place(routed) or sinks])
         output = new_net(f"eco_{len(new_nets)}")
         names = ", ".join(sorted({f"{inst}/{pin}" for inst, pin, _ in members})[:2])
-        if frozen == 0:
+        if not proven(routed, members[0][2], ONES):
+            fail(f"{routed} is not proved equal to the changed synthesis while the bit is clear")
+        if frozen == 0 and proven_constant(members[0][2]):
             spare = take("AO21", here, f"{names}: the routed net while the bit is clear, 0 while set")
             connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B", low)]
             form = "routed & ~bit"
-        elif frozen in by_value and (frozen | current) == current:
-            source = nearest(by_value[frozen], here)
+        elif frozen in by_value and (frozen | current) == current and \
+                (source := first_proven(by_value[frozen], here, members[0][2], 0)):
             spare = take("AO21", here, f"{names}: the routed net while the bit is clear, {source} while set")
             connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B", source)]
             form = f"(routed & ~bit) | {source}"
-        elif frozen in by_value:
-            source = nearest(by_value[frozen], here)
+        elif frozen in by_value and (source := first_proven(by_value[frozen], here, members[0][2], 0)):
             spare = take("AO22", here, f"{names}: the routed net while the bit is clear, {source} while set")
             connections += [(spare, "A1", routed), (spare, "A2", inverted), (spare, "B1", true), (spare, "B2", source)]
             form = f"(routed & ~bit) | (bit & {source})"
         elif frozen & current == current:
             extra = frozen & ~current & ONES
             candidates = [net for value, nets in by_value.items() if value & ~current & ONES == extra for net in nets]
-            if not candidates:
-                fail(f"no routed net gives {routed}'s added term while the bit is set")
-            source = nearest(candidates, here)
-            spare = take("AO21", here, f"{names}: the routed net, or {source} while the bit is set")
-            connections += [(spare, "A1", true), (spare, "A2", source), (spare, "B", routed)]
-            form = f"routed | (bit & {source})"
+            source = first_proven(candidates, here, members[0][2], 0, "or", routed)
+            if source is not None:
+                spare = take("AO21", here, f"{names}: the routed net, or {source} while the bit is set")
+                connections += [(spare, "A1", true), (spare, "A2", source), (spare, "B", routed)]
+                form = f"routed | (bit & {source})"
+            else:
+                # The added term as the AND of up to MAX_LITERALS routed nets or
+                # their inverses, taken from the gates where the registers
+                # beside the new one are read (the same selects decode them)
+                pool = sorted(set(select_pool(siblings)) | set(neighbour_pool()))
+                literals = [(net, flip) for net in pool for flip in (False, True)]
+
+                def value_of(literal):
+                    return ~old_value(literal[0]) & ONES if literal[1] else old_value(literal[0])
+
+                covering = [literal for literal in literals
+                            if value_of(literal) & extra == extra and value_of(literal) != ONES]
+                found = None
+                tried = 0
+                for size in range(1, MAX_LITERALS + 1):
+                    terms = []
+                    for index, first in enumerate(covering):
+                        if size == 1:
+                            groups_of = [(first,)]
+                        else:
+                            groups_of = [(first,) + rest for rest in combinations(covering[index + 1:], size - 1)]
+                        for term in groups_of:
+                            if len({net for net, _ in term}) != size:
+                                continue
+                            product = ONES
+                            for literal in term:
+                                product &= value_of(literal)
+                            if product & ~current & ONES == extra:
+                                terms.append(term)
+                    terms.sort(key=lambda term: (sum(distance(driver_place(net) or (1e9, 1e9), here) for net, _ in term),
+                                                 term))
+                    for term in terms[:TERMS]:
+                        tried += 1
+                        if proven_term(term, members[0][2], routed):
+                            found = term
+                            break
+                    if found:
+                        break
+                if found is None:
+                    fail(f"no routed net or product of up to {MAX_LITERALS} gives {routed}'s added term while the bit is set "
+                         f"({len(candidates)} nets, {tried} products of {len(pool)} select nets tried)")
+                # Negative literals pair up in NOR gates, a lone one takes an
+                # inverter, and the bit joins the positive ones in the last gate
+                positives = [net for net, flip in found if not flip]
+                negatives = [net for net, flip in found if flip]
+                while len(negatives) >= 2:
+                    select = new_net(f"eco_{len(new_nets)}")
+                    nor = take("NOR2", here, f"{names}: select term, neither {negatives[0]} nor {negatives[1]}")
+                    connections += [(nor, "A", negatives[0]), (nor, "B", negatives[1]), (nor, "Y", select)]
+                    positives.append(select)
+                    negatives = negatives[2:]
+                if negatives:
+                    select = new_net(f"eco_{len(new_nets)}")
+                    inv = take("INV", here, f"{names}: select term, not {negatives[0]}")
+                    connections += [(inv, "A", negatives[0]), (inv, "Y", select)]
+                    positives.append(select)
+                while len(positives) > 2:
+                    product = new_net(f"eco_{len(new_nets)}")
+                    both = take("AO21", here, f"{names}: select term, {positives[0]} and {positives[1]}")
+                    connections += [(both, "A1", positives[0]), (both, "A2", positives[1]), (both, "B", low),
+                                    (both, "Y", product)]
+                    positives = [product] + positives[2:]
+                if len(positives) == 1:
+                    spare = take("AO21", here, f"{names}: the routed net, or the select term while the bit is set")
+                    connections += [(spare, "A1", true), (spare, "A2", positives[0]), (spare, "B", routed)]
+                elif len(positives) == 2:
+                    spare = take("AO32", here, f"{names}: the routed net, or the select terms while the bit is set")
+                    connections += [(spare, "A1", true), (spare, "A2", positives[0]), (spare, "A3", positives[1]),
+                                    (spare, "B1", routed)]
+                else:
+                    fail(f"{len(positives)} select terms for {routed}, more than one gate takes")
+                form = "routed | (bit & " + " & ".join(("~" if flip else "") + net for net, flip in found) + ")"
         else:
             fail(f"no spare form found for {routed}")
         connections.append((spare, "Y", output))
@@ -456,6 +669,7 @@ def main():
         handle.write("\n")
 
     # Check the patched netlist against the changed synthesis by simulation
+    log(f"{proofs[1]} of {proofs[0]} candidate proofs held")
     log(f"{len(used)} spares, {len(new_nets)} new nets, {len(rewires)} pins rewired")
 
 
