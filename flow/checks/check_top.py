@@ -4,7 +4,8 @@ The same checks serve a placed and a final layout: filler cells count in no
 utilization, chains are read as the flops on them in order (a final chain
 report also names the inverters at the spine's end), and the trace from one
 flop to the next passes through the buffers and inverters that timing repair
-adds, clock inverters (CKINVDC) among them.
+adds, clock inverters (CKINVDC) among them. On an ECO's layout the spares
+that the ECO used are named (--used-spares) and count as logic.
 
 Run inside OpenROAD's Python:
     openroad -python -no_init -exit flow/checks/check_top.py --config ... --lef ...
@@ -19,7 +20,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_cells import check_spares, is_spare, read_mix  # noqa: E402
+from spare_cells import check_spares, is_spare, read_mix, read_used  # noqa: E402
 
 # Limits of the floorplan and tolerances of the targets
 CHANNEL_LIMIT_UM = 12.0
@@ -328,7 +329,7 @@ def trace_driver(term):
     return None, inverted
 
 
-def check_scan(checks, placed, chains, settings):
+def check_scan(checks, placed, chains, settings, used):
     expected = int(setting(settings, "TOP_SCAN_CHAINS"))
     flop_lists = [[name for name in chain["elements"] if is_flop(placed.findInst(name))]
                   for chain in chains]
@@ -346,14 +347,20 @@ def check_scan(checks, placed, chains, settings):
 
     # Every flop of the spine on exactly one chain, the spare flops aside,
     # which stay off the chains until an ECO takes one
-    flops = {inst.getName() for inst in placed.getInsts() if is_flop(inst) and not is_spare(inst.getName())}
-    spares = [inst.getName() for inst in placed.getInsts() if is_flop(inst) and is_spare(inst.getName())]
+    def left(name):
+        return is_spare(name) and name not in used
+
+    flops = {inst.getName() for inst in placed.getInsts() if is_flop(inst) and not left(inst.getName())}
+    spares = [inst.getName() for inst in placed.getInsts() if is_flop(inst) and left(inst.getName())]
+    taken = sorted(name for name in flops if is_spare(name))
     plain = [name for name in flops if not placed.findInst(name).getMaster().getName().startswith("SDF")]
     listed = [name for names in flop_lists for name in names]
     unlisted = flops - set(listed)
     checks.report("flops on chains", not plain and not unlisted and len(listed) == len(set(listed)) == len(flops),
-                  f"{len(set(listed))} of {len(flops)} flops on a chain, {len(plain)} without scan, "
-                  f"{len(spares)} spare flops left off" + (f", off the chains: {sorted(unlisted)[:3]}" if unlisted else ""))
+                  f"{len(set(listed))} of {len(flops)} flops on a chain"
+                  + (f" with {len(taken)} used spare flops" if used else "")
+                  + f", {len(plain)} without scan, {len(spares)} spare flops left off"
+                  + (f", off the chains: {sorted(unlisted)[:3]}" if unlisted else ""))
 
     # Each chain joined through the slices in floorplan order, as the RTL joins
     # them, and then the spine's flops, with the data upright at scan_out
@@ -491,6 +498,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed top")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--spares", required=True, help="the stage's list of spare cells with their flags")
+    parser.add_argument("--used-spares", help="spare cells that an ECO has taken into the logic, one a line")
     args = parser.parse_args(sys.argv[1:])
 
     print(f"check: reading {args.floorplan} and {args.placed}", flush=True)
@@ -499,6 +507,7 @@ def main():
     floorplan = read_design(args.lef, args.floorplan)
     placed = read_design(args.lef, args.placed)
     chains = read_chains(args.chains)
+    used = read_used(args.used_spares, placed) if args.used_spares else frozenset()
 
     checks = Checks()
     report_outline(placed)
@@ -509,12 +518,12 @@ def main():
     check_keepouts(checks, placed, settings)
     check_pins(checks, placed, pin_order)
     check_scan_ports(checks, placed, chains)
-    check_scan(checks, placed, chains, settings)
+    check_scan(checks, placed, chains, settings, used)
     check_repeaters(checks, placed)
     check_layers(checks, placed, settings)
     check_spares(checks, placed, float(setting(settings, "TOP_SPARE_SHARE")),
                  read_mix(setting(settings, "TOP_SPARE_MIX"), setting(settings, "TOP_SPARE_TIE")),
-                 {name for chain in chains for name in chain["elements"]}, args.spares)
+                 {name for chain in chains for name in chain["elements"]}, args.spares, used)
     print(f"{checks.count - checks.failed} passed, {checks.failed} failed", flush=True)
     sys.exit(1 if checks.failed else 0)
 

@@ -18,8 +18,8 @@ $(SLICE_REPORTS)/scan_chains_final.txt: $(SLICE)/11_final.odb flow/scan/chains.t
 	  || { tail -20 $(SLICE_LOGS)/chains.log; exit 1; }
 	@grep "^scan chains:" $(SLICE_LOGS)/chains.log
 
-$(TOP_REPORTS)/scan_chains_final.txt: $(TOP)/11_final.odb flow/scan/chains.tcl flow/scan/reorder.tcl
-	INPUT=$(TOP)/11_final.odb OUTPUT=$@ $(PNR) flow/scan/chains.tcl > $(TOP_LOGS)/chains.log 2>&1 \
+$(TOP_REPORTS)/scan_chains_final.txt: $(TOP)/11_final.odb flow/scan/chains.tcl flow/scan/reorder.tcl $(TOP_USED_SPARES)
+	INPUT=$(TOP)/11_final.odb USED_SPARES=$(TOP_USED_SPARES) OUTPUT=$@ $(PNR) flow/scan/chains.tcl > $(TOP_LOGS)/chains.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/chains.log; exit 1; }
 	@grep "^scan chains:" $(TOP_LOGS)/chains.log
 

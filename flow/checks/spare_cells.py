@@ -19,6 +19,20 @@ def is_spare(name):
     return name.startswith(PREFIX)
 
 
+def read_used(path, block):
+    """Names of the spare cells that an ECO has taken into the logic, one a line."""
+    try:
+        with open(path) as listing:
+            names = [line.strip() for line in listing if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        sys.exit(f"check: cannot read {path}: {error}")
+    strangers = [name for name in names if not is_spare(name) or block.findInst(name) is None]
+    if not names or strangers:
+        sys.exit(f"check: {path} names no spare cell of the layout"
+                 + (f": {strangers[:3]}" if strangers else ""))
+    return frozenset(names)
+
+
 def is_logic(inst):
     master = inst.getMaster()
     return not master.isBlock() and master.getType() not in PHYSICAL_ONLY and not is_spare(inst.getName())
@@ -71,9 +85,10 @@ def farthest(points):
     return [min(sx * x + sy * y for x, y in points) for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))]
 
 
-def check_spares(checks, block, share_target, mix, chain_names, listing_path):
+def check_spares(checks, block, share_target, mix, chain_names, listing_path, used=frozenset()):
     dbu = block.getDbUnitsPerMicron()
     spares = [inst for inst in block.getInsts() if is_spare(inst.getName())]
+    left = [inst for inst in spares if inst.getName() not in used]
     logic = [inst for inst in block.getInsts() if is_logic(inst)]
     if not spares:
         checks.report("spare share", False, "no spare cell in the layout")
@@ -89,7 +104,8 @@ def check_spares(checks, block, share_target, mix, chain_names, listing_path):
     checks.report("spare share", abs(share - share_target) <= SHARE_BAND,
                   f"{len(spares)} spare cells of {spare_area / dbu / dbu:.2f} um2, {share:.2f}% of "
                   f"{logic_area / dbu / dbu:.1f} um2 of logic, target {share_target:g}% +/- {SHARE_BAND:g}; "
-                  + ", ".join(f"{re.sub(r'_ASAP7.*$', '', name)} {count}" for name, count in sorted(kinds.items())))
+                  + ", ".join(f"{re.sub(r'_ASAP7.*$', '', name)} {count}" for name, count in sorted(kinds.items()))
+                  + (f"; {len(used)} of them used" if used else ""))
 
     # Every cluster holds the whole mix at least once
     clusters = {}
@@ -132,7 +148,7 @@ def check_spares(checks, block, share_target, mix, chain_names, listing_path):
 
     # Inputs on a spare tie net, outputs loading nothing, no spare on a chain
     loose = []
-    for inst in spares:
+    for inst in left:
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -148,27 +164,68 @@ def check_spares(checks, block, share_target, mix, chain_names, listing_path):
                 if net.getBTerms() or any(not is_spare(term.getInst().getName()) for term in loads) \
                         or (loads and inst.getMaster().getType() not in ("CORE_TIELOW", "CORE_TIEHIGH")):
                     loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives a load")
-    chained = sorted(name for name in chain_names if is_spare(name))
+    chained = sorted(name for name in chain_names if is_spare(name) and name not in used)
     checks.report("spare wiring", not loose and not chained,
-                  f"every spare input on a spare tie cell, no spare output loaded, no spare on a scan chain"
+                  (f"of the {len(left)} spares left, " if used else "")
+                  + "every spare input on a spare tie cell, no spare output loaded, no spare on a scan chain"
                   + (f"; {len(loose)} faults such as {loose[:3]}" if loose else "")
                   + (f"; on a chain: {chained[:3]}" if chained else ""))
 
-    # Fixed in the layout and kept from repair in the database
+    if used:
+        check_used(checks, block, used, chain_names)
+
+    # Fixed in the layout and kept from repair in the database, the used
+    # spares fixed but free
     listed_cells, listed_nets = read_listing(listing_path)
     names = {inst.getName() for inst in spares}
     loose = [inst.getName() for inst in spares if not inst.isFixed()]
-    untouched = [name for name, (master, placement, keep) in listed_cells.items() if not keep]
+    untouched = [name for name, (master, placement, keep) in listed_cells.items() if not keep and name not in used]
     untouched += [name for name, keep in listed_nets.items() if not keep]
+    kept = [name for name, (master, placement, keep) in listed_cells.items() if keep and name in used]
     differ = sorted(names ^ set(listed_cells))
     differ += [name for name, (master, placement, keep) in listed_cells.items()
                if name in names and block.findInst(name).getMaster().getName() != master]
-    tie_nets = {iterm.getNet().getName() for inst in spares for iterm in inst.getITerms()
+    tie_nets = {iterm.getNet().getName() for inst in left for iterm in inst.getITerms()
                 if iterm.isOutputSignal() and iterm.getNet() is not None}
     differ += sorted(tie_nets - set(listed_nets))
-    checks.report("spare fixing", not loose and not untouched and not differ,
-                  f"{len(spares) - len(loose)} of {len(spares)} spare cells fixed, {len(listed_cells)} cells and "
-                  f"{len(listed_nets)} tie nets dont_touch in {listing_path}"
+    checks.report("spare fixing", not loose and not untouched and not kept and not differ,
+                  f"{len(spares) - len(loose)} of {len(spares)} spare cells fixed, "
+                  + (f"{len(listed_cells) - len(used)} cells left and {len(listed_nets)} tie nets dont_touch, "
+                     f"{len(used)} used cells free in {listing_path}" if used else
+                     f"{len(listed_cells)} cells and {len(listed_nets)} tie nets dont_touch in {listing_path}")
                   + (f"; not fixed: {loose[:3]}" if loose else "")
                   + (f"; not dont_touch: {untouched[:3]}" if untouched else "")
+                  + (f"; used but dont_touch: {kept[:3]}" if kept else "")
                   + (f"; layout and list differ: {differ[:3]}" if differ else ""))
+
+
+def check_used(checks, block, used, chain_names):
+    # An input of a used spare may stay on its tie cell, since an ECO ties an
+    # unused input of an OR term low, but not every input.
+    faults = []
+    for name in sorted(used):
+        inst = block.findInst(name)
+        inputs = 0
+        tied = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if iterm.isInputSignal():
+                inputs += 1
+                drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
+                ports = [term for term in net.getBTerms() if term.getIoType() == "INPUT"] if net else []
+                if len(drivers) + len(ports) != 1:
+                    faults.append(f"{name}/{iterm.getMTerm().getName()} has {len(drivers) + len(ports)} drivers")
+                elif drivers and drivers[0].getInst().getMaster().getType() in ("CORE_TIELOW", "CORE_TIEHIGH"):
+                    tied += 1
+            elif iterm.isOutputSignal():
+                loads = [term for term in net.getITerms() if term.isInputSignal()] if net else []
+                if not loads and not (net and net.getBTerms()):
+                    faults.append(f"{name}/{iterm.getMTerm().getName()} loads nothing")
+        if inputs and tied == inputs:
+            faults.append(f"{name} has every input tied")
+    chained = sorted(name for name in chain_names if name in used)
+    checks.report("used spares", not faults,
+                  f"{len(used)} spare cells used as logic, each driven and loading a net, "
+                  f"{len(chained)} of them on a scan chain" + (f"; {len(faults)} faults such as {faults[:3]}" if faults else ""))

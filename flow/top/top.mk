@@ -260,13 +260,16 @@ top-check: $(TOP)/6_place.odb $(TOP_REPORTS)/scan_chains_placed.txt
 # The same checks on the final layout, with the chains traced on it; the
 # starting utilization is read from the floorplan after the scan swap, which
 # an ECO's folder takes from the top it starts from
+# An ECO names the spares that it used (TOP_USED_SPARES), which the checks
+# then count as logic.
 TOP_FLOORPLAN_DEF ?= $(TOP)/3_scan_swap.def
-top-final-check: $(TOP)/11_final.odb $(TOP_REPORTS)/scan_chains_final.txt
+TOP_USED_SPARES ?=
+top-final-check: $(TOP)/11_final.odb $(TOP_REPORTS)/scan_chains_final.txt $(TOP_USED_SPARES)
 	$(OPENROAD) -python -no_init -exit flow/checks/check_top.py \
 	  --config flow/top/config.mk --pins $(TOP_PIN_FILE) \
 	  --lef $(TECH_LEF) $(CELL_LEF_FILES) $(TOP_SLICE_LEF) \
 	  --floorplan $(TOP_FLOORPLAN_DEF) --placed $(TOP)/11_final.def --chains $(TOP_REPORTS)/scan_chains_final.txt \
-	  --spares $(TOP)/11_final.spares
+	  --spares $(TOP)/11_final.spares $(if $(TOP_USED_SPARES),--used-spares $(TOP_USED_SPARES))
 
 # Outline and pins of the placed and of the final top against release 1.0's
 # abstract, which every later release must keep
