@@ -23,6 +23,14 @@ $(TOP_REPORTS)/scan_chains_final.txt: $(TOP)/11_final.odb flow/scan/chains.tcl f
 	  || { tail -20 $(TOP_LOGS)/chains.log; exit 1; }
 	@grep "^scan chains:" $(TOP_LOGS)/chains.log
 
+# Copies of a top database with a used spare flop on and off a chain, for
+# the fault test of the checks that count used spares
+# The test gives the cells' names in the environment (USED_SPARE_*), since
+# they hold characters that make and the shell would expand.
+.PHONY: used-spare-case
+used-spare-case:
+	@$(PNR) tests/flow/used_spare_case.tcl
+
 # Shift every chain of the slice
 slice-scan: $(SLICE)/11_final.odb $(SCAN_SLICE_REPORT)
 	$(SCAN_ENV) $(SCAN_SHIFT) slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_REPORT) \

@@ -143,6 +143,14 @@ eco-release: eco-final
 eco-checks: eco-final
 	@$(ECO_TOP_MAKE) -k TOP_FLOORPLAN_DEF=$(TOP)/3_scan_swap.def \
 	  top-vt top-flat-check top-scan top-flat-ir top-final-check
+
+# The top's floorplan and scan check and the chain trace failing on a copy
+# of the ECO top with its spare flop taken off its chain; it reads what
+# eco-final made, and fails if that is missing
+.PHONY: eco-check-faults
+eco-check-faults:
+	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 tests/flow/test_used_spares.py --eco --top $(ECO_LAYOUT) \
+	  --floorplan $(TOP)/3_scan_swap.def
 endif
 
 # Hand-off of release 1.1 from the ECO top, its read-back, and a compare of

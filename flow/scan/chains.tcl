@@ -40,9 +40,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan chains: [dict size $chained] flops on the chains, $spares spare flops left off"
-if {[llength $off] || [llength $stray]} {
-  error "scan chains: [llength $off] flops not on exactly one chain, such as [lrange $off 0 2];\
-    [llength $stray] spare flops left on a chain, such as [lrange $stray 0 2]"
+set faults {}
+if {[llength $off]} {
+  lappend faults "[llength $off] flops not on exactly one chain, such as [lrange $off 0 2]"
+}
+if {[llength $stray]} {
+  lappend faults "[llength $stray] spare flops left on a chain, such as [lrange $stray 0 2]"
+}
+if {[llength $faults]} {
+  error "scan chains: [join $faults {; }]"
 }
 
 write_scan_chains $::env(OUTPUT)
