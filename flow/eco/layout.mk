@@ -99,10 +99,11 @@ $(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT_STAMPS)/11_final.stamp $(ECO_LAYOUT)/3_
 	@grep "^eco final: " $(ECO_LAYOUT_LOGS)/11_final.log
 
 # The top's rules on the ECO's folder
-# The spares that the patch used count as logic in the top's checks.
+# The spares that the patch used count as logic in the top's checks, and
+# the hand-off's spare list marks them with their functions.
 ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(ECO_LAYOUT) TOP_FINAL_GIVEN=1 TOP_VIEWS=$(BUILD)/$(TOP_DESIGN)/views \
   TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SCAN_OUT=$(ECO)/scan FLAT_IR_WORK=$(ECO_LAYOUT_REPORTS)/flat_ir \
-  TOP_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt
+  TOP_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt TOP_SPARE_FUNCTIONS=$(ECO_LAYOUT_REPORTS)/patch.json
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP_DESIGN)_eco
 

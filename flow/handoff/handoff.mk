@@ -139,10 +139,15 @@ $(HANDOFF)/scan/$(SLICE_DESIGN)_chains.txt: $(SLICE_REPORTS)/scan_chains_final.t
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Spare cells of both levels, for metal-only changes
+# Spare cells of both levels, for metal-only changes, with the top's spares
+# that an ECO used (TOP_USED_SPARES) marked and their functions given
+# (TOP_SPARE_FUNCTIONS, the ECO's patch report)
 HANDOFF_SPARES := $(HANDOFF)/spares/eot_spares.csv
-$(HANDOFF_SPARES): $(HANDOFF_TOP_STAMP) $(HANDOFF_SLICE_STAMP) flow/handoff/spares.py
-	python3 flow/handoff/spares.py --level slice $(SLICE)/11_final.def --level top $(TOP)/11_final.def --out $@
+TOP_SPARE_FUNCTIONS ?=
+$(HANDOFF_SPARES): $(HANDOFF_TOP_STAMP) $(HANDOFF_SLICE_STAMP) flow/handoff/spares.py $(TOP_USED_SPARES) $(TOP_SPARE_FUNCTIONS)
+	python3 flow/handoff/spares.py --level slice $(SLICE)/11_final.def --level top $(TOP)/11_final.def \
+	  $(if $(TOP_USED_SPARES),--used top $(TOP_USED_SPARES)) \
+	  $(if $(TOP_SPARE_FUNCTIONS),--functions top $(TOP_SPARE_FUNCTIONS)) --out $@
 
 HANDOFF_VIEWS := \
   $(foreach design,$(TOP_DESIGN) $(SLICE_DESIGN),$(foreach kind,gds lef v spef,$(HANDOFF)/$(design)/$(design).$(kind)) \

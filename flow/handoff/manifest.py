@@ -84,8 +84,9 @@ def describe(relative, args):
          f"Scan chains of the final slice in shift order ({slice_run})",
          "the final slice database, traced by flow/scan/chains.tcl"),
         (r"spares/eot_spares\.csv", f"{slice_}/11_final.def, {top}/11_final.def",
-         f"Spare cells of the final slice ({slice_run}) and top ({top_run}): level, cluster, name, master and "
-         "place, inputs tied low and outputs open, written by flow/handoff/spares.py",
+         f"Spare cells of the final slice ({slice_run}) and top ({top_run}): level, cluster, name, master, "
+         "place, and whether an ECO used the cell, with its function; a spare left has its inputs tied low and "
+         "its output open, written by flow/handoff/spares.py",
          "the final DEFs of both levels; a slice spare stands in every slice instance"),
         (rf"timing/{TOP}_port_slack_(\w+)\.csv", f"{top}/11_final.odb",
          "Setup and hold slack of every top port at the {0} corner, functional mode, with port drivers, and each "

@@ -3,6 +3,9 @@
 
 import argparse
 import collections
+import csv
+import io
+import json
 import pathlib
 import re
 import sys
@@ -52,33 +55,79 @@ def read_spares(path):
     return spares
 
 
+def read_used(path, spares):
+    """Names of the spares that an ECO used, one a line, each a spare of the level."""
+    try:
+        names = [line.strip() for line in pathlib.Path(path).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        raise ListError(f"cannot read {path}: {error}")
+    known = {name for name, _, _, _, _ in spares}
+    strangers = [name for name in names if name not in known]
+    if not names or strangers:
+        raise ListError(f"{path} names no spare cell of its level" + (f": {strangers[:3]}" if strangers else ""))
+    return set(names)
+
+
+def read_functions(path, used):
+    """The function of each used spare, as the ECO's patch report gives it."""
+    try:
+        entries = json.loads(pathlib.Path(path).read_text())["spares"]
+        functions = {entry["spare"]: entry["function"] for entry in entries}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ListError(f"cannot read the spares of {path}: {error}")
+    if set(functions) != used:
+        differ = sorted(set(functions) ^ used)
+        raise ListError(f"{path} and the used spares differ: {differ[:3]}")
+    return functions
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("LEVEL", "DEF"),
                         help="a level's name and its final DEF")
+    parser.add_argument("--used", nargs=2, action="append", default=[], metavar=("LEVEL", "LIST"),
+                        help="a level's spares that an ECO used, one a line")
+    parser.add_argument("--functions", nargs=2, action="append", default=[], metavar=("LEVEL", "JSON"),
+                        help="the ECO's patch report, which gives each used spare's function")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
+    levels = [level for level, _ in args.level]
+    unknown = [level for level, _ in args.used + args.functions if level not in levels]
+    if unknown:
+        print(f"FAIL spares: no level {unknown[0]} among {levels}", flush=True)
+        return 1
+    used_lists = dict(args.used)
+    function_lists = dict(args.functions)
     rows = []
     try:
         for level, path in args.level:
             spares = read_spares(path)
+            used = read_used(used_lists[level], spares) if level in used_lists else set()
+            functions = read_functions(function_lists[level], used) if level in function_lists else {}
             kinds = collections.Counter(re.sub(r"_ASAP7.*$", "", master) for _, master, _, _, _ in spares)
             clusters = {CLUSTER.match(name).group(1) for name, _, _, _, _ in spares}
-            print(f"spares: {level}: {len(spares)} cells in {len(clusters)} clusters from {path}; "
+            print(f"spares: {level}: {len(spares)} cells in {len(clusters)} clusters from {path}, {len(used)} used; "
                   + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())), flush=True)
             for name, master, x, y, orientation in spares:
-                rows.append(f"{level},{int(CLUSTER.match(name).group(1))},{name},{master},{x:.3f},{y:.3f},{orientation}")
+                rows.append([level, int(CLUSTER.match(name).group(1)), name, master, f"{x:.3f}", f"{y:.3f}",
+                             orientation, int(name in used), functions.get(name, "")])
     except ListError as error:
         print(f"FAIL spares: {error}", flush=True)
         return 1
 
+    # Quote a function that holds a comma
+    table = io.StringIO()
+    writer = csv.writer(table, lineterminator="\n")
+    writer.writerow(["level", "cluster", "name", "master", "x_um", "y_um", "orientation", "used", "function"])
+    writer.writerows(rows)
     lines = ["# Spare cells of both levels, written by flow/handoff/spares.py from the final DEFs.",
              "# x_um and y_um are the cell's origin in its level's own coordinates: a slice spare",
              "# stands at that place in every slice instance, as the instance is placed and mirrored.",
-             "level,cluster,name,master,x_um,y_um,orientation"]
+             "# A spare that an ECO used is marked 1 under used, with its function where the ECO's",
+             "# patch report gives one. It is wired into the logic and is no longer free."]
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text("\n".join(lines + rows) + "\n")
+    args.out.write_text("\n".join(lines) + "\n" + table.getvalue())
     print(f"spares: {len(rows)} cells written to {args.out}", flush=True)
     return 0
 

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """The hand-off's spare cell list is written from DEFs with fixed spare cells
-and fails on a level without spares or with a spare that is not fixed."""
+and fails on a level without spares or with a spare that is not fixed. A
+spare that an ECO used is marked with its function, and a used list that
+names a cell which is no spare of its level fails."""
 
+import csv
+import json
 import pathlib
 import re
 import subprocess
@@ -12,14 +16,15 @@ OUT = ROOT / "build" / "tests" / "spare_list"
 CASE = ROOT / "tests" / "cases"
 
 
-def run_list(slice_def, top_def):
+def run_list(slice_def, top_def, *extra):
     out = OUT / "spares.csv"
     out.unlink(missing_ok=True)
     command = ["python3", str(ROOT / "flow/handoff/spares.py"), "--level", "slice", str(slice_def),
-               "--level", "top", str(top_def), "--out", str(out)]
+               "--level", "top", str(top_def), *map(str, extra), "--out", str(out)]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
-    rows = [line for line in out.read_text().splitlines() if line and not line.startswith(("#", "level,"))] \
+    lines = [line for line in out.read_text().splitlines() if line and not line.startswith("#")] \
         if out.is_file() else []
+    rows = [tuple(row) for row in csv.reader(lines[1:])]
     return result.returncode, result.stdout + result.stderr, rows
 
 
@@ -48,8 +53,29 @@ def main():
     print("test: the two small levels", flush=True)
     status, output, rows = run_list(slice_def, top_def)
     expect("fixed spares are listed", status == 0 and len(rows) == 6
-           and "top,0,spare_c00_s0_XOR2x1_0,XOR2x1_ASAP7_75t_R,14.202,2.160,N" in rows,
+           and tuple("top,0,spare_c00_s0_XOR2x1_0,XOR2x1_ASAP7_75t_R,14.202,2.160,N,0,".split(",")) in rows,
            f"exit {status}, {len(rows)} rows")
+
+    print("test: a top whose XOR spare an ECO used", flush=True)
+    used = variant("used.txt", "spare_c00_s0_XOR2x1_0\n")
+    function = "u_spine.u_logic/A: the routed net, or its inverse while the bit is set"
+    patch = variant("patch.json", json.dumps({"spares": [{"spare": "spare_c00_s0_XOR2x1_0", "function": function}]}))
+    status, output, rows = run_list(slice_def, top_def, "--used", "top", used, "--functions", "top", patch)
+    expect("used spare is marked with its function", status == 0 and len(rows) == 6
+           and (*"top,0,spare_c00_s0_XOR2x1_0,XOR2x1_ASAP7_75t_R,14.202,2.160,N,1".split(","), function) in rows
+           and tuple("top,0,spare_c00_s0_TIELOx1,TIELOx1_ASAP7_75t_R,14.040,2.160,N,0,".split(",")) in rows
+           and "1 used" in output, f"exit {status}, {len(rows)} rows")
+
+    print("test: a used list that names a logic cell", flush=True)
+    status, output, rows = run_list(slice_def, top_def, "--used", "top", variant("logic.txt", "u_spine.u_logic\n"))
+    expect("used logic cell fails", status != 0 and "names no spare cell of its level" in output and not rows,
+           f"exit {status}")
+
+    print("test: functions that name another spare than the used list", flush=True)
+    other = variant("other.txt", "spare_c00_s0_TIELOx1\n")
+    status, output, rows = run_list(slice_def, top_def, "--used", "top", other, "--functions", "top", patch)
+    expect("functions of other spares fail", status != 0 and "and the used spares differ" in output and not rows,
+           f"exit {status}")
 
     print("test: a top without spare cells", flush=True)
     bare = re.sub(r"^\s*- spare_.*\n", "", top_text, flags=re.M).replace("COMPONENTS 4 ;", "COMPONENTS 2 ;")
