@@ -61,6 +61,7 @@ step own-faults make own-faults scan-faults flat-ir-faults power-faults slice-fi
 step eco-build make eco-final
 step eco-signoff make eco-signoff
 step eco-checks make eco-checks
+step eco-check-faults make eco-check-faults
 
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong

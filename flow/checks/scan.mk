@@ -18,10 +18,18 @@ $(SLICE_REPORTS)/scan_chains_final.txt: $(SLICE)/11_final.odb flow/scan/chains.t
 	  || { tail -20 $(SLICE_LOGS)/chains.log; exit 1; }
 	@grep "^scan chains:" $(SLICE_LOGS)/chains.log
 
-$(TOP_REPORTS)/scan_chains_final.txt: $(TOP)/11_final.odb flow/scan/chains.tcl flow/scan/reorder.tcl
-	INPUT=$(TOP)/11_final.odb OUTPUT=$@ $(PNR) flow/scan/chains.tcl > $(TOP_LOGS)/chains.log 2>&1 \
+$(TOP_REPORTS)/scan_chains_final.txt: $(TOP)/11_final.odb flow/scan/chains.tcl flow/scan/reorder.tcl $(TOP_USED_SPARES)
+	INPUT=$(TOP)/11_final.odb USED_SPARES=$(TOP_USED_SPARES) OUTPUT=$@ $(PNR) flow/scan/chains.tcl > $(TOP_LOGS)/chains.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/chains.log; exit 1; }
 	@grep "^scan chains:" $(TOP_LOGS)/chains.log
+
+# Copies of a top database with a used spare flop on and off a chain, for
+# the fault test of the checks that count used spares
+# The test gives the cells' names in the environment (USED_SPARE_*), since
+# they hold characters that make and the shell would expand.
+.PHONY: used-spare-case
+used-spare-case:
+	@$(PNR) tests/flow/used_spare_case.tcl
 
 # Shift every chain of the slice
 slice-scan: $(SLICE)/11_final.odb $(SCAN_SLICE_REPORT)

@@ -104,8 +104,11 @@ $(ECO_LAYOUT)/11_final.odb: $(ECO_LAYOUT_STAMPS)/11_final.stamp $(ECO_LAYOUT)/3_
 	@grep "^eco final: " $(ECO_LAYOUT_LOGS)/11_final.log
 
 # The top's rules on the ECO's folder
+# The spares that the patch used count as logic in the top's checks, and
+# the hand-off's spare list marks them with their functions.
 ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(ECO_LAYOUT) TOP_FINAL_GIVEN=1 TOP_VIEWS=$(BUILD)/$(TOP_DESIGN)/views \
-  TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SCAN_OUT=$(ECO)/scan FLAT_IR_WORK=$(ECO_LAYOUT_REPORTS)/flat_ir
+  TOP_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SCAN_OUT=$(ECO)/scan FLAT_IR_WORK=$(ECO_LAYOUT_REPORTS)/flat_ir \
+  TOP_USED_SPARES=$(ECO_LAYOUT)/used_spares.txt TOP_SPARE_FUNCTIONS=$(ECO_LAYOUT_REPORTS)/patch.json
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP_DESIGN)_eco
 
@@ -146,6 +149,14 @@ eco-release: eco-final
 eco-checks: eco-final
 	@$(ECO_TOP_MAKE) -k TOP_FLOORPLAN_DEF=$(TOP)/3_scan_swap.def \
 	  top-vt top-flat-check top-scan top-flat-ir top-final-check top-final-pin-compare
+
+# The top's floorplan and scan check and the chain trace failing on a copy
+# of the ECO top with its spare flop taken off its chain; it reads what
+# eco-final made, and fails if that is missing
+.PHONY: eco-check-faults
+eco-check-faults:
+	TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) python3 tests/flow/test_used_spares.py --eco --top $(ECO_LAYOUT) \
+	  --floorplan $(TOP)/3_scan_swap.def
 endif
 
 # Hand-off of release 1.2.1 from the ECO top, with its read-back and the
