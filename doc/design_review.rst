@@ -389,7 +389,7 @@ the released specification and plan, and the request.
        commits, with their own limits and bench, where the sign-off command
        finds no locked limits, so that their lock item reads not
        applicable.
-     - README, section Rebuilding releases 1.0 and 1.1
+     - Release notes, section Rebuilding releases 1.0 and 1.1
    * - F3
      - Spare flops off the chains fail the project's scan checks, a tied
        clock fails the gate's unclocked-register check, and a

@@ -414,7 +414,11 @@ fixed, so no stage resizes, moves or removes them. Each stage also lists the
 spares with their placement and dont_touch flags beside its DEF
 (``6_place.spares``), because DEF does not carry the flag. Stitching, the
 placement gate and the floorplan check exempt spare flops from the chains
-and from the unclocked-register check by that prefix. The scan shift
+and from the unclocked-register check by that prefix. A metal-only ECO names
+the spares that it uses (``used_spares.txt`` in the ECO's folder), and the
+top's floorplan check, chain trace and hand-off spare list then treat those
+as logic: a used spare flop must be on exactly one chain, and a used spare
+must drive a net and must not be dont_touch. The scan shift
 simulation reads only the flops that the chain reports name, so it needs no
 exemption, and it passes on the final netlists of run ``spare-1`` with their
 spare flops in. The tree builder lays

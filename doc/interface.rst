@@ -617,7 +617,8 @@ been sampled low. Release 1.1 was that RTL with the ECO's patch applied to a
 copy. The patch touched the register block, the completion path and the
 spine's wiring only, and its counters count their events as enables, not as
 carries into their adders, so that the ECO's logic met timing. Releases 1.0
-and 1.1 are rebuilt from their own commits (see the README).
+and 1.1 are rebuilt from their own commits (see the release notes, section
+Rebuilding releases 1.0 and 1.1).
 
 For release 1.2 the patch is folded into ``rtl/``, and the RTL changes only
 for power. Each change gates a clock whose registers or macro the power
