@@ -85,3 +85,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 34
+
+# The freeze bit's register is kept in a spare flop under the spare's name,
+# since a renamed cell counts as one removed and one added. The RTL check
+# pairs registers by name, so what it feeds rests on the random runs there;
+# equiv proves it against the synthesis with the register under the spare's
+# name.
+[[retimed]]
+registers = ["u_spine.u_config.frozen"]
+reason = "bit 5 of control stands in spare flop spare_c26_s0_SDFHx1_0 under the spare's name in the metal-only ECO"
