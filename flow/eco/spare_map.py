@@ -32,6 +32,8 @@ def fail(message):
 
 
 PATTERNS = 32
+# Reach within which the spares left near the register block are listed
+NEAR = 30.0
 # Routed nets of equal simulated value that are tried by proof, nearest first
 CANDIDATES = 40
 # Routed nets, or their inverses, that a frozen-time term may AND together,
@@ -656,7 +658,16 @@ def main():
                                                      for spare, pin, net in connections) + "}\n")
         handle.write("set eco_rewire {\n" + "".join(f"  {{{{{inst}}} {pin} {{{source}}} {{{target}}}}}\n"
                                                     for inst, pin, source, target in rewires) + "}\n")
+    # Spares left near the registers that the new one joins
+    near = [name for name in sorted(spares) if name not in used and distance(places[name][:2], anchor) <= NEAR]
+    left = defaultdict(int)
+    for name in near:
+        left[spares[name]["kind"]] += 1
+    log(f"{len(near)} spares left within {NEAR:.0f} um of the centroid of {args.beside}: "
+        + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())))
+
     report = {
+        "near_left": {"within_um": NEAR, "by_kind": dict(sorted(left.items())), "spares": near},
         "register": register, "flop": flop, "clock": clock, "scan_enable": enable,
         "chain": chain_of[follower], "follower": follower, "scan_source": scan_source,
         "spares": [{"spare": name, **info} for name, info in sorted(used.items())],

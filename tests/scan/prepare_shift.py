@@ -7,7 +7,7 @@ import re
 import sys
 
 SCAN_PORTS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
-CHAIN_LINE = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+) ([01])$")
+CHAIN_LINE = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+) (\d+)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 MODULE = re.compile(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.M)
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[[^\]]+\]\s*)?([\w\s,]+);", re.M)
