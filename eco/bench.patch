@@ -442,10 +442,123 @@ index 115fee4..9e2b7db 100644
          optional[word]--;
          ambiguous_replayed++;
 diff --git a/tb/eot_tb.sv b/tb/eot_tb.sv
-index 2ae98f4..5a481ad 100644
+index 2ae98f4..b036f42 100644
 --- a/tb/eot_tb.sv
 +++ b/tb/eot_tb.sv
-@@ -2615,6 +2615,18 @@ module eot_tb;
+@@ -2468,6 +2468,104 @@ module eot_tb;
+                    slice_name(busy_slice)));
+   endtask
+ 
++  // A duplicate that arrives after one half of its key's lookup has hit, while the other half waits for a
++  // response credit of its slice, gets a replay of its own; misses held at the atomic unit move the retry
++  // up one tracker entry at a time
++  task automatic duplicate_after_half_hit();
++    localparam int FILLERS = 25;
++    bit [28:0] key;
++    bit [95:0] stored;
++    bit [28:0] held[$];
++    bit [28:0] fillers[$];
++    bit [28:0] others[$];
++    eot_key_solver solver;
++    int unsigned next;
++    int slice[2];
++    int set[2];
++    int busy_slice;
++    key = fresh_key();
++    store_key(key, stored);
++    model.candidates(key, slice, set);
++    busy_slice = model.keys[key].slice == slice[0] ? slice[1] : slice[0];
++
++    // Keys stored in the slice that does not hold the retry's result
++    solver = slice_family(busy_slice, -1);
++    next = random.range(0, 100000);
++    while (fillers.size() < FILLERS) begin
++      bit [28:0] filler;
++      bit [95:0] word;
++      filler = next_member(solver, next);
++      store_key(filler, word);
++      if (model.keys[filler].slice == busy_slice)
++        fillers.push_back(filler);
++      else
++        others.push_back(filler);
++    end
++    drain("keys stored in one slice");
++
++    for (int round = 0; round < TRACKER_ENTRIES - FILLERS / 2; round++) begin
++      bit [191:0] retry;
++      bit [191:0] duplicate;
++      longint retry_edge;
++      longint duplicate_edge;
++      longint ready_edge;
++      int from_response;
++      int from_request;
++
++      // Retries of the stored keys fill the slice's response buffer while n_rsp_ready is low
++      response_ready_force = 0;
++      from_response = response_log.size();
++      from_request = request_log.size();
++      foreach (fillers[i])
++        push_atomic(fillers[i]);
++      wait_cycles(FILLERS + 40);
++
++      // The retry hits in the other slice at once, and its duplicate comes well after
++      retry = atomic_word(key, random);
++      duplicate = atomic_word(key, random);
++      push_request(retry, TAG_DIRECTED);
++      wait_cycles(30);
++      push_request(duplicate, TAG_DIRECTED);
++      wait_cycles(30);
++      ready_edge = cycle;
++      response_ready_force = 1;
++      retry_edge = request_edge(retry, from_request);
++      duplicate_edge = request_edge(duplicate, from_request);
++      if (duplicate_edge - retry_edge < 20 || duplicate_edge >= ready_edge)
++        fail($sformatf("testbench: retry accepted on edge %0d and its duplicate on %0d, n_rsp_ready raised on %0d",
++                       retry_edge, duplicate_edge, ready_edge));
++      for (int waited = 0; waited < 1000 && model.expected_outstanding > 0; waited++)
++        @(edge_done);
++      wait_cycles(40);
++      if (responses_for(key, from_response) != 2)
++        fail($sformatf("duplicate after a half hit with %0d misses held: key answered %0d times, expected twice",
++                       held.size(), responses_for(key, from_response)));
++      foreach (fillers[i])
++        if (responses_for(fillers[i], from_response) != 1)
++          fail($sformatf("stored key %h answered %0d times while n_rsp_ready was low", fillers[i],
++                         responses_for(fillers[i], from_response)));
++
++      // Hold one more miss at the atomic unit
++      held.push_back(fresh_key());
++      atomic_hold_key[held[held.size() - 1]] = 1'b1;
++      push_atomic(held[held.size() - 1]);
++      wait_cycles(20);
++    end
++    foreach (held[i])
++      atomic_hold_key.delete(held[i]);
++    drain("held misses");
++    foreach (held[i])
++      release_queue.push_back(release_of(held[i]));
++    foreach (fillers[i])
++      release_queue.push_back(release_of(fillers[i]));
++    foreach (others[i])
++      release_queue.push_back(release_of(others[i]));
++    release_queue.push_back(release_of(key));
++    drain("half-hit keys released");
++    note($sformatf("duplicates after a half hit, the other half out of credits in %s, 0 to %0d misses held: each replayed",
++                   slice_name(busy_slice), held.size() - 1));
++  endtask
++
+   // A full tracker stops new requests; then churn with the tracker nearly full
+   task automatic test_tracker();
+     longint south_before;
+@@ -2539,6 +2637,7 @@ module eot_tb;
+ 
+     reuse_after_replay();
+     reuse_after_half_hit();
++    duplicate_after_half_hit();
+ 
+     // Retries and new keys with entries freed and reused at once
+     model.strict = 1'b0;
+@@ -2615,6 +2714,18 @@ module eot_tb;
      expect_replay(key, stored);
      note("slice enables refused with the table on, contents kept");
  
@@ -464,7 +577,7 @@ index 2ae98f4..5a481ad 100644
      // Table off: atomics go south without a lookup, completions pass north uncounted
      write_register(REG_CONTROL, 64'h1E, 1'b1);
      expect_miss(key);
-@@ -3192,6 +3204,420 @@ module eot_tb;
+@@ -3192,6 +3303,420 @@ module eot_tb;
      finish_run();
    endtask
  
@@ -885,7 +998,7 @@ index 2ae98f4..5a481ad 100644
    task automatic run_test();
      // Reset with nothing presented
      rst_drive = 1'b0;
-@@ -3215,6 +3641,7 @@ module eot_tb;
+@@ -3215,6 +3740,7 @@ module eot_tb;
        "reset": test_reset();
        "backpressure": test_backpressure();
        "counters": test_counters();
