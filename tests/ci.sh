@@ -56,5 +56,18 @@ step pin-compare-faults python3 tests/flow/test_pin_table.py
 step config-wrap bash tools/run_config_wrap.sh
 step config-wrap-fault bash -c 'out=$(bash tools/run_config_wrap.sh +fault=wrong_wrap 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  retried read" <<< "$out"'
 
+# Counter freeze ECO: the patched sources, their synthesis, their function,
+# and their constraints on the patched netlist
+step eco-source make eco-source
+step eco-synth make eco-synth
+step eco-function signoff run signoff/eot_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
+step eco-early signoff run signoff/eot_top_eco.toml --early build/eco/synth/eot_top.v --out build/ci/eco-early
+
+# Counter wrap and freeze of the patched register block, and the freeze test
+# failing when an event on the setting write's edge is taken as frozen
+step eco-wrap bash tools/run_config_wrap.sh --source build/eco/src
+step eco-freeze bash tools/run_config_freeze.sh --source build/eco/src
+step eco-freeze-fault bash -c 'out=$(bash tools/run_config_freeze.sh --source build/eco/src +fault=wrong_freeze 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  .* on edge W+0 of a setting write, read on edge W+1" <<< "$out"'
+
 echo "$passed passed, $failed failed"
 test $failed -eq 0
