@@ -62,6 +62,11 @@ step eco-build make eco-final
 step eco-signoff make eco-signoff
 step eco-checks make eco-checks
 step eco-check-faults make eco-check-faults
+# Counter wrap and freeze of the patched register block, and the freeze test
+# failing when an event on the setting write's edge is taken as frozen
+step eco-wrap bash tools/run_config_wrap.sh --source build/eco/src
+step eco-freeze bash tools/run_config_freeze.sh --source build/eco/src
+step eco-freeze-fault bash -c 'out=$(bash tools/run_config_freeze.sh --source build/eco/src +fault=wrong_freeze 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  .* on edge W+0 of a setting write, read on edge W+1" <<< "$out"'
 
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong

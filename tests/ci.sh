@@ -24,9 +24,36 @@ step() {
   fi
 }
 
-# Function of both levels: lock, design, bench, coverage and mutants
-step top-function signoff run signoff/eot_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
-step slice-function signoff run signoff/eot_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice-function
+# Run one step in the background; collect counts its verdict
+background=()
+run_background() {
+  local name=$1
+  shift
+  (step "$name" "$@") > "build/ci/$name.verdict" 2>&1 &
+  background+=("$name")
+}
+
+collect() {
+  wait
+  local name
+  for name in "${background[@]}"; do
+    cat "build/ci/$name.verdict"
+    if grep -q "^PASS $name " "build/ci/$name.verdict"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+  background=()
+}
+
+# Function of both levels and of the counter freeze ECO's patched sources:
+# lock, design, bench, coverage and mutants, beside the flow below, since
+# they read only the RTL and the bench
+step eco-source make eco-source
+run_background top-function signoff run signoff/eot_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
+run_background slice-function signoff run signoff/eot_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/slice-function
+run_background eco-function signoff run signoff/eot_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
 
 # Slice through placement, its gate, its checks and its equivalence with the RTL
 step slice-place make slice-place
@@ -57,11 +84,9 @@ step used-spare-faults python3 tests/flow/test_used_spares.py
 step config-wrap bash tools/run_config_wrap.sh
 step config-wrap-fault bash -c 'out=$(bash tools/run_config_wrap.sh +fault=wrong_wrap 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  retried read" <<< "$out"'
 
-# Counter freeze ECO: the patched sources, their synthesis, their function,
-# and their constraints on the patched netlist
-step eco-source make eco-source
+# Counter freeze ECO: the patched sources' synthesis and its constraints on
+# the patched netlist
 step eco-synth make eco-synth
-step eco-function signoff run signoff/eot_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco-function
 step eco-early signoff run signoff/eot_top_eco.toml --early build/eco/synth/eot_top.v --out build/ci/eco-early
 
 # Counter wrap and freeze of the patched register block, and the freeze test
@@ -70,5 +95,6 @@ step eco-wrap bash tools/run_config_wrap.sh --source build/eco/src
 step eco-freeze bash tools/run_config_freeze.sh --source build/eco/src
 step eco-freeze-fault bash -c 'out=$(bash tools/run_config_freeze.sh --source build/eco/src +fault=wrong_freeze 2>&1); status=$?; echo "$out"; test $status -ne 0 && grep -q "^FAIL  .* on edge W+0 of a setting write, read on edge W+1" <<< "$out"'
 
+collect
 echo "$passed passed, $failed failed"
 test $failed -eq 0
