@@ -13,10 +13,11 @@ because the sign-off command's drop analysis of the top is listed as a fault
 of the command, and the project's flat drop check stands in for it (see Open
 items).
 
-These notes go with release 1.2 of the table (record ``release-1.2`` in
-``runs/``), whose final layouts are runs ``slice-route-14`` and
-``top-route-10``. Section Release 1.2 says what changes for the chip against
-releases 1.0 and 1.1. Figures in the sections after it that name runs
+These notes go with release 1.2.1 of the table, release 1.2's layouts
+(runs ``slice-route-14`` and ``top-route-10``, record ``release-1.2`` in
+``runs/``) with the top changed by a metal-only ECO (run ``eco-2``, record
+``release-1.2.1``). Sections Release 1.2.1 and Release 1.2 say what changes
+for the chip against the releases before them. Figures in the sections after it that name runs
 ``slice-route-12`` and ``top-route-9`` are those of release 1.0, the layouts
 that release 1.1 kept. "Hand-off" means ``make handoff`` and its read-back
 ``make handoff-check``. Timing rests on the SRAMs' typical-only view,
@@ -41,6 +42,29 @@ made with the top's spare cells. For the chip, this changes:
   ones for example, now freezes the counters, and they keep their values
   until a write clears the bit. Write bit 5 as 0 unless you mean to freeze
   them.
+- **Masks.** Only metal and via masks change: M1 to M7 and V1 to V6. The
+  base layers, M8, M9, V7 and V8 are those of release 1.2, which the ECO's
+  sign-off holds (its ``frozen`` check). The new wires lie on M2 and M3
+  with their pin landings on M1; M4 to M7 and V3 to V6 change only where
+  the wires of eight nets whose pins changed are taken off (run ``eco-2``).
+- **Spare cells.** Ten of the top's 1,296 spare cells are used: one SDFH,
+  one INV, two AO32 and six AO21 in clusters 19, 21 and 26, beside the
+  register block. The hand-off's spare list marks them used, with their
+  functions, and the other 1,286 stay tied. The slices' spares are not
+  touched.
+- **Scan chains.** Chain 2 gains the freeze flop and its inverter: it holds
+  2,458 spine flops, 5,770 in all, with the same polarity; chains 0, 1 and
+  3 keep 5,769. Scan patterns must be generated again from the 1.2.1
+  hand-off's ``scan/`` reports.
+- **Timing model.** Use the 1.2.1 hand-off's Liberty, netlist, SPEF and
+  constraints of the top; the slice's views are release 1.2's. Every slice
+  port meets its budgets in flat timing. The worst margins are 21.2 ps of
+  setup and 2.1 ps of hold (26.4 and 3.0 ps in 1.2), because the rerouted
+  nets move the top's mean clock arrival, from which the port delays count,
+  4.7 ps later at the slow corner (run ``eco-2``).
+- **Abstract.** The outline, pins, pin shapes and pin order are release
+  1.0's, which ``make eco-handoff`` compares with the committed pin table
+  (631 pins, 923 shapes).
 
 Release 1.2
 -----------
