@@ -142,7 +142,9 @@ the larger clock gates and the spine's tree built alone and padded to the
 slices. Record ``top-route-10`` takes the top of release 1.2 to its own
 power goal: the gates on the tracker and the counters, the budget views
 counted from the slices' mean clock arrival, the spine held at its released
-width, and the tree with the spare cells in.
+width, and the tree with the spare cells in. Its last section traces the
+tree stage's -92.4 ps before repair to the scan reorder's hand-over at each
+chain's end, not to the spares, on the release build's stage databases.
 
 Record ``release-1.2`` holds the runs of release 1.2 on a clean checkout:
 ``make signoff``, which built run ``slice-route-14`` (the release slice, with

@@ -94,8 +94,142 @@ What failed on the way
   the registers that the clock reaches.
 - With the spare cells the tree again reads -92.4 ps before repair, against
   -34.9 ps without them (build 4), and global routing -39.3 ps after repair.
-  The cause is not found: the spares take 2% of the spine's rows beside its
-  registers, and the tree builder made two roots. Detailed routing closes
-  it (+32.5 ps).
+  Detailed routing closes it (+32.5 ps). The section below gives the cause,
+  which is the scan reorder and not the spares.
 
 Not run here: the top's whole sign-off, which record ``release-1.2`` gives.
+
+Tree stage of build 6 before repair
+-----------------------------------
+
+The -92.4 ps that the tree stage of build 6 reads before repair comes from
+the scan chain reorder that the stage runs once the tree stands. The spare
+cells play no part in it. The stage's own script was run again on build 6's
+placed database up to its first timing report, in sessions that wrote no
+database. It gave the stage log's figures to the last digit, and the variants
+below show which step makes them.
+
+==============================================  ==========  ===========
+Tree stage on build 6's placed top,             Slow WNS    Slow TNS
+first report                                    (ps)        (ps)
+==============================================  ==========  ===========
+As the stage runs                               -92.4       -7,797.7
+Scan reorder skipped                            -62.9       -1,467.5
+As the stage runs, after repair's slew pass     -62.9       -2,006.9
+Every spare cell taken out before the tree      -84.0       -6,258.8
+Spares taken out and the reorder skipped        -71.2       -1,250.5
+Build 4, no spares (its stage log)              -34.9       -666.3
+==============================================  ==========  ===========
+
+The reorder hands the end of each chain's spine segment to the first pin on
+the way to ``scan_out`` that serves the chain alone behind an even count of
+inverters. On two chains, placement's repair had joined functional loads to
+the start of that way. On chain 1, ``rebuffer7843`` beside the spine's east
+edge drives ``_72605_`` and also the 92 um wire to ``scan_spine_inverter_1``
+beside the ``scan_out`` ports. On chain 3, the first inverter drives a
+functional gate, so the hand-over moves two inverters on, past the INVx13 that
+drove a 122 um wire, to ``rebuffer8720`` at (387.7, 103.8) um. The new last
+flops, ``u_spine.u_tracker.g_entry[14].key_word[18]`` and
+``u_spine.u_lookup_east.g_entry[3].word[26]``, then drive 95 and 104 um of
+wire from an SDFHx1's output. The output of ``key_word[18]`` also feeds the
+key compare behind the tracker's control gates, and 198 of the 232 failing
+endpoints fail from it, all 64 control gate enables among them. The paths
+from ``word[26]`` keep their slack.
+
+.. code-block:: text
+
+   scan reorder: chain 1, 2457 flops on 185 leaves, 1886 hops across leaves before and 339 after, hops 3286 um before and 4235 um after
+   clock tree: slow wns -92.4 ps, tns -7797.7 ps, hold -56.5 ps, hold tns -14003.4 ps
+
+   Fanout    Cap   Slew  Delay   Time   Description
+                  51.8    2.3  499.8 ^ u_spine.u_tracker.g_entry[14].key_word[18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        6   20.8  326.3  228.9  728.7 ^ u_spine.u_tracker.g_entry[14].key_word[18]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                              1417.4   data arrival time
+                               -92.4   slack (VIOLATED)
+
+The first step of the repair, the slew pass, puts one buffer beside each of
+the two flops, and the stage then reads -62.9 ps before setup repair. The
+reorder prices a hop by its length and its leaf alone, so it cannot see that
+the hand-over moves a long wire onto a functional net. On build 6's placed
+top the hand-over pins of chains 1 and 3 lie 92 and 122 um from the
+segment's last flop. Run ``spare-1``'s placed top has the same on chains 2
+and 3 (144 and 122 um). In the placed tops of runs ``top-route-9`` and
+``top-tree-1``, without spares, every hand-over pin lies within 48 um of the
+last flop. Four builds cannot show whether the spares make placement's
+sharing of a chain's tail more likely.
+
+After the slew pass, the worst paths are those of record ``top-tree-1``.
+They run from the slices' ``rsp_valid`` into the response unit's credit
+counters and landing gates, and they remain after repair (-62.7 ps) and
+after global routing (-39.3 ps). The slices' registers lie within 1.2 ps of
+the spine's mean. The budget view lets ``rsp_valid`` leave ``u_slice_e1``
+at 1,131 ps, which leaves 93 ps to the enable of the gate
+``g_landing[3].g_entry[0]``, and the path takes 156 ps. The gate has two
+levels of buffers below it and is clocked 121.1 ps before the mean of its 96
+registers. Its twin ``g_entry[1]`` has one level and leads by 102.0 ps, and
+in run ``top-tree-1`` the same gate had one level and led by 98.5 ps. With
+every spare cell taken out, the tree builder still puts two levels below the
+gate (129.2 ps). Build 4 also differs from build 6 in its synthesis (41,869
+against 42,148 cells) and in its slice views (runs ``slice-route-13`` and
+``slice-route-14``, insertion delay 300.0 and 305.1 ps). Its databases were
+overwritten by builds 5 and 6, so the remaining 28 ps cannot be split among
+those changes.
+
+What was checked for the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Displacement. From global to detailed placement, the spine's cells moved
+  1.15 um on average (5.4% of them more than 2 um), 1.31 um within 2 um of a
+  spare cell and 1.17 um beyond 10 um. The placed tops of runs
+  ``top-tree-1`` and ``top-route-9`` moved theirs 1.39 and 1.03 um.
+- Path lengths. The cells of the worst paths after repair lie within 2 um of
+  the straight Manhattan length (146.3 um to ``credit[17]``, 192.1 um
+  against 190.5 um to the landing gate). No spare cell lies within 5 um of
+  any of them but the far channel repeater of ``rsp_valid``.
+- Tied spare flops. All 108 have their clock pins on their tie nets, no
+  clock arrival and no output net, and none appears in any path report. The
+  balance counts the same 9,828 spine registers as without spares.
+- Setup repair buffers. 570 of the 3,122 buffers that placement inserted
+  lie within 5 um of a spare cell, about the same share as the spine's cells
+  as a whole (18.0%).
+
+The setup repair buffers below are counted by repair's own names (rebuffer
+and split). The figure of 3,005 in record ``top-tree-1`` also counted the
+cells that repair rebuilds (remap), so like for like it compares with 4,099
+here. Run ``top-tree-1`` predates the gates on the tracker and counters
+(149 clock gates, against 219). After placement, build 6 holds 765 more than
+that run and its spine 852 more, where the budget views of build 4 first let
+placement see the spine-to-slice paths. Build 4's own count is not
+known. At global routing, repair starts from -68.8 ps and the count grows by
+533 (build 4 started from -56.6 ps). The tree stage's
+setup repair was taken back whole and added none. The power of these buffers
+had already risen in build 2, without spares (2.238 mW, table above).
+
+=================================  ==================  ==================
+Setup repair buffers               Run ``top-tree-1``  Build 6
+=================================  ==================  ==================
+Placement                          2,357               3,122
+Tree stage                         2,470               3,107
+Global routing                     2,464               3,640
+Global routing, in the spine       2,102               3,394
+Rebuilt cells at global routing    541                 459
+=================================  ==================  ==================
+
+Fix for the next base-layer release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow stays as released. The next base-layer release should change two
+things.
+
+- The scan reorder (``flow/scan/reorder.tcl``) keeps each segment's last
+  flop last and orders only the flops before it, so that the way to
+  ``scan_out`` that placement repaired keeps its driver. If that costs too
+  many hops across leaves, it should instead put a buffer beside the new
+  last flop whenever the hand-over pin lies more than the leaf penalty
+  away.
+- The tree stage also prints its figures after the slew pass, so that the
+  figure before setup repair compares builds and not reorders.
+
+Not checked: the spares' effect through placement, which needs a placement
+of build 6's commit without spares and so a new layout, the 533 buffers of
+global routing path by path, and hold.
