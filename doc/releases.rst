@@ -133,7 +133,11 @@ not run):
 - a hold margin of 3.0 ps against one slice input's budget at the fast
   corner,
 - a tree stage that reads -92.4 ps before repair once the spare cells are
-  in.
+  in. Its cause was found later, without a new layout (record
+  ``top-route-10``, section Tree stage of build 6 before repair): the
+  scan-chain reorder after the tree hands two chains' ends to flops that
+  then drive 95 and 104 um of wire from their scan outputs, not the spare
+  cells. The fix waits for the next base-layer release.
 
 Release 1.1
 -----------

@@ -198,7 +198,11 @@ Weaknesses and what was not run
   corner (record ``top-tree-1``).
 - With the spare cells in, the top's tree stage reads -92.4 ps before
   repair against -34.9 ps without them (record ``top-route-10``), and the
-  setup repair buffers rose from 3,005 to 3,640. Their cause is not found.
+  setup repair buffers rose from 3,005 to 3,640. The cause was found later
+  on this build's databases (record ``top-route-10``, section Tree stage of
+  build 6 before repair): the scan-chain reorder, not the spares, and the
+  two buffer counts were taken by different methods (4,099 counted as the
+  3,005 was).
 - The top's setup repair buffers draw more than in release 1.1 (2.124 mW
   against 1.809 mW).
 - The slice's floorplan check reads the placed layout only; the top's runs
