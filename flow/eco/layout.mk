@@ -48,7 +48,7 @@ $(ECO_PATCH): $(ECO_LAYOUT_STAMPS)/patch.stamp
 	@grep "endpoints change\|spares,\|chain " $(ECO_LAYOUT_LOGS)/patch.log
 
 # Rewire the spares on the released database
-$(ECO_LAYOUT_STAMPS)/1_edit.stamp: $(ECO_LAYOUT_STAMPS)/patch.stamp FORCE
+$(ECO_LAYOUT_STAMPS)/1_edit.stamp: $(ECO_PATCH) FORCE
 	@$(STAMP) $@ flow/eco/spare_edit.tcl $(TOP_COMMON) $(ECO_PATCH) $(ECO_START).odb --text "$(PNR_VERSION)"
 
 $(ECO_LAYOUT)/1_edit.odb: THREADS := $(TOP_THREADS)
