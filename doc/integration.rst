@@ -15,8 +15,8 @@ items).
 
 These notes go with release 1.2.1 of the table, release 1.2's layouts
 (runs ``slice-route-14`` and ``top-route-10``, record ``release-1.2`` in
-``runs/``) with the top changed by a metal-only ECO (run ``eco-2``, record
-``release-1.2.1``). Sections Release 1.2.1 and Release 1.2 say what changes
+``runs/``) with the top changed by a metal-only ECO (run ``eco-2``), which is
+in work and not yet signed off. Sections Release 1.2.1 and Release 1.2 say what changes
 for the chip against the releases before them. Figures in the sections after it that name runs
 ``slice-route-12`` and ``top-route-9`` are those of release 1.0, the layouts
 that release 1.1 kept. "Hand-off" means ``make handoff`` and its read-back

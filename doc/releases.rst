@@ -10,6 +10,33 @@ command's drop analysis of the top is listed as a fault of the command in
 ``signoff/pending``. The project's flat drop check stands in for it. The
 records in ``runs/`` hold the runs of each release.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds bit 5 of ``control``, which freezes the six counters
+(interface specification, version 1.2.1). The base layers of release 1.2
+are fixed, so the change is a metal-only ECO on release 1.2's routed top in
+ten of the top's spare cells, with no cell added, removed, moved or resized
+(run ``eco-2``). The slices, their views and release 1.2's sources are
+unchanged: ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a copy,
+and ``make signoff`` rebuilds release 1.2 byte for byte before the ECO.
+It is in work: its whole sign-off on a clean checkout has not run yet.
+
+============================================  =============  ===============  =========
+Figure                                        Release 1.2    Release 1.2.1    Run
+============================================  =============  ===============  =========
+Top's final setup, slow (flow report)         32.5 ps        10.8 ps          eco-2
+Top's final hold, fast (flow report)          13.8 ps        11.4 ps          eco-2
+Flat functional setup, slow                   20.4 ps        10.8 ps          eco-2
+Flat functional hold, fast                    5.1 ps         3.5 ps           eco-2
+Worst slice-port margins, setup and hold      26.4, 3.0 ps   21.2, 2.1 ps     eco-2
+Spare cells used, top                         0 of 1,296     10 of 1,296      eco-2
+Flops on chain 2 (chains 0, 1, 3)             5,769          5,770 (5,769)    eco-2
+Nets rerouted                                 -              34               eco-2
+Masks changed                                 -              M1 to M7,        eco-2
+                                                             V1 to V6
+============================================  =============  ===============  =========
+
 Release 1.2
 -----------
 

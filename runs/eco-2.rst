@@ -11,7 +11,8 @@ GDS, LEF and Liberty as release 1.2, one layout for all four instances.
 
 The figures below are those of the working build at commit ``c23a879``
 (spare map, layout and timing) and of partial sign-off runs on it. The
-whole sign-off of the ECO top is in record ``release-1.2.1``.
+ECO's layout rebuilt on a clean checkout of ``887898f`` with the same final
+DEF. The whole sign-off of the ECO top has not run yet.
 
 Flow
 ----
