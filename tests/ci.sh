@@ -50,6 +50,7 @@ step spare-list-faults python3 tests/flow/test_spare_list.py
 step slice-check-faults python3 tests/flow/test_check_slice.py
 step top-check-faults python3 tests/flow/test_check_top.py
 step pin-compare-faults python3 tests/flow/test_pin_table.py
+step eco-check-faults python3 tests/flow/test_eco_check.py
 
 # Counter wrap of the register block, and the test failing on a register
 # block that wraps wrong
