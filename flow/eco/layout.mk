@@ -89,6 +89,24 @@ $(ECO_LAYOUT)/3_splice.def: $(ECO_LAYOUT)/2_route.def flow/eco/hold_nets.py
 $(ECO_LAYOUT)/synth_named.v: $(ECO_PATCH) $(ECO_SYNTH) flow/eco/name_registers.py
 	@python3 flow/eco/name_registers.py --netlist $(ECO_SYNTH) --patch $(ECO_LAYOUT_REPORTS)/patch.json --output $@
 
+# The routed netlist after the ECO proved equal to the patched synthesis,
+# endpoint by endpoint with the scan enable held low, its new register under
+# the spare's name: register inputs, clock gate enables, macro pins, ports and
+# each scan flop's scan enable, by grouped proofs; any endpoint that differs,
+# is undecided or is missing fails it
+$(ECO_LAYOUT_STAMPS)/netlist_check.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/eco/patch.py $(ECO_LAYOUT)/11_final.v $(ECO_LAYOUT)/synth_named.v $(SLOW_LIB_FILES) $(TOP_SLICE_LIB) \
+	  --text '$(TOP_THREADS)'
+
+$(ECO_LAYOUT_REPORTS)/netlist_check.txt: $(ECO_LAYOUT_STAMPS)/netlist_check.stamp
+	@echo "eco: netlist check"
+	@python3 flow/eco/patch.py --check $(ECO_LAYOUT)/11_final.v --new $(ECO_LAYOUT)/synth_named.v \
+	  --threads $(TOP_THREADS) --liberty $(SLOW_LIB_FILES) $(TOP_SLICE_LIB) \
+	  > $(ECO_LAYOUT_LOGS)/netlist_check.log 2>&1 || { tail -20 $(ECO_LAYOUT_LOGS)/netlist_check.log; exit 1; }
+	@grep "^PASS " $(ECO_LAYOUT_LOGS)/netlist_check.log > $@
+	@cat $@
+
 $(ECO_LAYOUT_STAMPS)/11_final.stamp: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ flow/eco/spare_final.tcl $(TOP_COMMON) --text "$(PNR_VERSION)"
@@ -147,6 +165,7 @@ eco-release: eco-final
 # scan check of the top on the ECO's final layout and traced chains
 # Every check runs, and the target fails if any of them failed.
 eco-checks: eco-final
+	@$(MAKE) --no-print-directory $(ECO_LAYOUT_REPORTS)/netlist_check.txt
 	@$(ECO_TOP_MAKE) -k TOP_FLOORPLAN_DEF=$(TOP)/3_scan_swap.def \
 	  top-vt top-flat-check top-scan top-flat-ir top-final-check top-final-pin-compare
 

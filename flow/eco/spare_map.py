@@ -43,6 +43,107 @@ TERMS = 200
 
 
 # A model of a miter's clauses as the set of its true variables, or None
+# One-shot proofs over a CNF of both netlists: the spare map asks few
+# questions, each on a small cone, so it keeps the simple miter that the
+# ECO compare used before its proofs were grouped
+class Miter:
+    def __init__(self):
+        self.count = 0
+        self.clauses = []
+        self.leaves = {}
+        self.nets = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def gate(self, tree, inputs):
+        kind, parts = tree
+        if kind == "pin":
+            return inputs[parts]
+        if kind == "const":
+            out = self.variable()
+            self.clauses.append([out] if parts else [-out])
+            return out
+        if kind == "not":
+            return -self.gate(parts[0], inputs)
+        literals = [self.gate(part, inputs) for part in parts]
+        out = self.variable()
+        if kind == "and":
+            for literal in literals:
+                self.clauses.append([-out, literal])
+            self.clauses.append([out] + [-literal for literal in literals])
+        else:
+            for literal in literals:
+                self.clauses.append([out, -literal])
+            self.clauses.append([-out] + literals)
+        return out
+
+    def net(self, design, net, cut=None, stop=None):
+        """Variable of a net. cut maps a net to a net of cut.design that
+        stands in for it; a net in stop is a free variable, which keeps a
+        proof sound (it then holds for every value there) but may lose it."""
+        net = design.resolve(net)
+        stack = [net]
+        known = self.nets.setdefault(design.name, {})
+        while stack:
+            current = stack[-1]
+            if current in known:
+                stack.pop()
+                continue
+            if stop is not None and current in stop and current != net:
+                known[current] = self.leaves.setdefault(("free", design.name, current), self.variable())
+                stack.pop()
+                continue
+            if cut is not None:
+                routed = cut(current)
+                if routed is not None:
+                    cut.used.add(routed)
+                    known[current] = self.net(cut.design, routed)
+                    stack.pop()
+                    continue
+            inst, pin = design.driver.get(current, (None, None))
+            if inst is None or inst == "port":
+                key = ("port", pin) if inst == "port" else ("undriven", current)
+                known[current] = self.leaves.setdefault(key, self.variable())
+                stack.pop()
+                continue
+            master, pins = design.netlist.insts[inst]
+            cell = design.cells[master]
+            function = cell["pins"][pin][1] if pin in cell["pins"] else None
+            if cell["sequential"] or function is None:
+                known[current] = self.leaves.setdefault((inst, pin), self.variable())
+                stack.pop()
+                continue
+            inputs = [name for name, (direction, _) in cell["pins"].items() if direction == "input"]
+            sources = {name: design.resolve(pins[name][0]) for name in inputs if name in pins}
+            pending = [source for source in sources.values() if source not in known]
+            if pending:
+                stack.extend(pending)
+                continue
+            known[current] = self.gate(patch.parse_cached(function), {name: known[source] for name, source in sources.items()})
+            stack.pop()
+        return known[net]
+
+
+def prove_equal(miter, first, second, solver, seconds=30):
+    miter.clauses.append([first, second])
+    miter.clauses.append([-first, -second])
+    text = f"p cnf {miter.count} {len(miter.clauses)}\n" + "".join(
+        " ".join(map(str, clause)) + " 0\n" for clause in miter.clauses)
+    result = subprocess.run([solver, "-dimacs", f"-T:{seconds}", "-in"], input=text, capture_output=True,
+                            text=True, timeout=seconds + 60)
+    answer = result.stdout.strip().splitlines()[0] if result.stdout.strip() else ""
+    if answer == "s UNSATISFIABLE":
+        return True
+    if answer == "s SATISFIABLE":
+        return False
+    if answer in ("timeout", "unknown", "s UNKNOWN"):
+        return None
+    raise RuntimeError(f"spare map: the SAT solver gave no answer: {result.stdout[:200]} {result.stderr[:200]}")
+
+
+
 def solve(miter, solver):
     text = f"p cnf {miter.count} {len(miter.clauses)}\n" + "".join(
         " ".join(map(str, clause)) + " 0\n" for clause in miter.clauses)
@@ -181,7 +282,7 @@ def main():
     set_copy.__dict__.update(new.__dict__)
     set_copy.name = "changed, bit set"
     for inst, pin, net in endpoints:
-        miter = patch.Miter()
+        miter = Miter()
         clear_net = miter.net(clear_copy, net, stop={register_qn})
         set_net = miter.net(set_copy, net, stop={register_qn})
         miter.clauses.append([miter.leaves[("free", clear_copy.name, register_qn)]])
@@ -225,7 +326,7 @@ def main():
     proofs = [0, 0]
 
     def proven(candidate, net, held, form="alone", routed=None):
-        miter = patch.Miter()
+        miter = Miter()
         copy = set_copy if held == 0 else clear_copy
         target = miter.net(copy, net, stop={register_qn})
         free = miter.leaves.get(("free", copy.name, register_qn))
@@ -235,26 +336,26 @@ def main():
         if form == "or":
             source = miter.gate(("or", [("pin", "a"), ("pin", "b")]), {"a": miter.net(old, routed), "b": source})
         proofs[0] += 1
-        result = patch.prove_equal(miter, source, target, args.solver, seconds=30)
+        result = prove_equal(miter, source, target, args.solver, seconds=30)
         if result is None:
             fail(f"the proof of {candidate} against {net} is undecided")
         proofs[1] += bool(result)
         return result
 
     def proven_constant(net):
-        miter = patch.Miter()
+        miter = Miter()
         target = miter.net(set_copy, net, stop={register_qn})
         free = miter.leaves.get(("free", set_copy.name, register_qn))
         if free is not None:
             miter.clauses.append([-free])
         zero = miter.gate(("const", 0), {})
-        result = patch.prove_equal(miter, zero, target, args.solver, seconds=30)
+        result = prove_equal(miter, zero, target, args.solver, seconds=30)
         if result is None:
             fail(f"the proof that {net} is 0 while the bit is set is undecided")
         return result
 
     def proven_term(term, net, routed):
-        miter = patch.Miter()
+        miter = Miter()
         target = miter.net(set_copy, net, stop={register_qn})
         free = miter.leaves.get(("free", set_copy.name, register_qn))
         if free is not None:
@@ -265,7 +366,7 @@ def main():
             else next(iter(inputs.values()))
         source = miter.gate(("or", [("pin", "a"), ("pin", "b")]), {"a": miter.net(old, routed), "b": both})
         proofs[0] += 1
-        result = patch.prove_equal(miter, source, target, args.solver, seconds=30)
+        result = prove_equal(miter, source, target, args.solver, seconds=30)
         if result is None:
             fail(f"the proof of {term} against {net} is undecided")
         proofs[1] += bool(result)
