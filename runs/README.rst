@@ -97,6 +97,8 @@ Run                 Stage       WNS (ps)   TNS (ps)   Hold     Overflow  DRC    
                     pass                                       reported
 ``top-route-10``    sign-off    34.6       0.0        12.9     3, 116%   0           7,917
                     open
+``eco-2``           sign-off    34.6       0.0        12.5     not       0           7,917
+                    open                                       run
 ==================  ==========  =========  =========  =======  ========  ==========  ========
 
 Record ``release-1.0`` holds the runs of release 1.0 on a clean checkout of
@@ -151,3 +153,18 @@ Record ``release-1.2`` holds the runs of release 1.2 on a clean checkout:
 spare cells and a second VSS strap at the macro block's edge) and run
 ``top-route-10``, the release bars and the hand-off.
 
+Record ``eco-2`` is release 1.2.1, the counter freeze bit as a metal-only
+ECO in ten of the spare cells of run ``top-route-10``: the spares used by
+kind, with function, cluster and distance, the spares left near the register
+block, the freeze flop's clock leaf and chain place, the 34 rerouted nets and
+the masks they change, timing before and after, the ECO's run time, the
+grouped proofs of the ECO compare with their time before and after, the
+bench's changed expectations, and the sign-off's frozen figures against the
+goals. Its row above gives the sign-off figures; like ``eco-1`` it runs no
+global routing of its own.
+
+Record ``release-1.2.1`` holds the runs of release 1.2.1 on a clean checkout
+of commit ``6a6b6a2``: ``make signoff``, which rebuilt release 1.2 and the
+ECO with byte-identical final DEFs and signed off the slice, the 1.2 top and
+the ECO top (28 steps passed), ``signoff run --release`` on the slice and on
+the ECO configuration, and the 1.2.1 hand-off with its read-back.

@@ -36,15 +36,16 @@ eot_top_eco,bench_cycles_per_atomic,1.792
 eot_top_eco,bench_hit_latency_cycles,8
 eot_top_eco,bench_miss_latency_cycles,8
 eot_top_eco,bench_slice_off_cycles_per_atomic,3
-eot_top_eco,cell_area_um2,7642.62
+eot_top_eco,cell_area_um2,7916.5
 eot_top_eco,core_area_um2,51634
 eot_top_eco,die_area_um2,52155.6
 eot_top_eco,excepted_endpoints,0
 eot_top_eco,exceptions,1
-eot_top_eco,hold_slack_ns,0.004798
+eot_top_eco,hold_slack_ns,0.012484
+eot_top_eco,own_power_mw,12.514
 eot_top_eco,period_ns,1
-eot_top_eco,power_mw,134.509
-eot_top_eco,setup_slack_ns,0.023871
-eot_top_eco,synth_cells,41591
-eot_top_eco,timed_endpoints,51205
-eot_top_eco,wire_length_um,456270
+eot_top_eco,power_mw,109.689
+eot_top_eco,setup_slack_ns,0.034597
+eot_top_eco,synth_cells,41703
+eot_top_eco,timed_endpoints,51420
+eot_top_eco,wire_length_um,445321
