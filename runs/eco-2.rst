@@ -10,9 +10,10 @@ connections change. The slices are not touched. The top reads the same slice
 GDS, LEF and Liberty as release 1.2, one layout for all four instances.
 
 The figures below are those of the working build at commit ``c23a879``
-(spare map, layout and timing) and of partial sign-off runs on it. The
-ECO's layout rebuilt on a clean checkout of ``887898f`` with the same final
-DEF. The whole sign-off of the ECO top has not run yet.
+(spare map, layout and timing), unless a section names another run. The
+ECO's layout rebuilt with the same final DEF on clean checkouts of
+``887898f`` and ``6a6b6a2``; the whole sign-off of the ECO top ran on the
+latter (record ``release-1.2.1``, and section Sign-off below).
 
 Flow
 ----
@@ -211,6 +212,58 @@ layout 11 s, routing 8 s, and the splice and final database 5 s. Extraction,
 final timing, GDS, flat timing and the chain trace of the top's own rules
 follow.
 
+The ECO compare
+---------------
+
+``flow/eco/patch.py``, the netlist compare that built release 1.1's ECO
+(record ``eco-1``), proved one endpoint at a time, each proof a new solver
+run on the whole cone, in one thread: 21 min 43 s of release 1.1's
+23-minute ECO build.
+It now keeps one incremental solver for each group of endpoints (the bits of
+one register, pin or port, 64 at most), merges the nets of both netlists
+from the leaves up, by their function over the few nets below them or by the
+solver, asks each proof as an assumption, and runs the groups side by side.
+Measured on release 1.1's inputs (its routed top of release 1.0 and its
+patched synthesis) at commit ``07ad543``:
+
+=====================================  ==================  ==================
+Release 1.1's patch                    One proof a net     Grouped proofs
+=====================================  ==================  ==================
+Run time, 4 threads                    -                   2 min 29 s
+Run time, 1 thread                     21 min 43 s         4 min 12 s
+Endpoints left undecided               58                  0
+Cells to add, to remove                844, 253            844, 253
+Endpoints rewired                      164                 164
+Edit script                            -                   identical byte for
+                                                           byte
+=====================================  ==================  ==================
+
+A check mode (``--check``) proves every endpoint of a routed netlist after
+an ECO (register inputs, clock gate enables, macro pins, ports and each scan
+flop's scan enable) equal to the changed synthesis with the scan enable held
+low, by the same grouped proofs, and fails with a line for each endpoint
+that differs, is undecided or is missing. Release 1.1's ECO netlist passed
+against its patched synthesis (20,751 endpoints, 201 s, commit
+``b71143e``). Its fault test (``tests/flow/test_eco_check.py``, a CI step)
+builds a small metal-only ECO that rebuilds a 24-bit match from NAND2 and
+NOR2 spares and keeps a new bit in a spare scan flop: the check passes it,
+and fails on a match that lost one input (a difference that random
+simulation misses and the solver finds), on a spare flop whose scan enable
+is a functional input, and without the map that names the spare flop; with
+the solver's verdict ignored, the test fails on the short match.
+
+The spare map of this release asks few proofs, each on a small cone, and
+keeps a one-shot proof of its own. With the grouped compare merged, it gave
+the same ``patch.tcl`` and ``patch.json``, and the ECO's final DEF stayed
+the same byte for byte (commit ``6a6b6a2``). ``make eco-checks`` now proves
+this release's routed netlist equal to its patched synthesis first:
+
+.. code-block:: text
+
+   PASS 20893 endpoints of build/eco/top/11_final.v equal build/eco/top/synth_named.v: 15120 by structure, 5773 by proof
+
+in 2 min 15 s on 4 threads.
+
 Bench
 -----
 
@@ -251,6 +304,37 @@ completions from 7 edges before to 8 after each write bounds. No other 1.2
 run changes a figure (1.792 cycles an atomic, latencies 8 and 8, 3.000 with
 one slice off).
 
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of ``6a6b6a2`` (record
+``release-1.2.1``) signed off the ECO top against its start and goals:
+
+.. code-block:: text
+
+   SIGNOFF OPEN eot_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+======================================  ==========  ==========
+Frozen figure or goal                   Figure      Goal
+======================================  ==========  ==========
+``cells_added``                         0           at most 0
+``cells_removed``                       0           at most 0
+``cells_moved``                         0           at most 0
+``cells_resized``                       0           at most 0
+``nets_rerouted``                       34          at most 34
+Changes to base layers, ports, pins,    0           kept
+pin order, outline, M8, M9, V7, V8
+Changes to the clock tree               0           kept, but for
+                                                    the freeze flop
+======================================  ==========  ==========
+
+The sign-off's own timing of the ECO top gives 34.6 ps of setup at the slow
+corner on the same path, the ``full_waits`` enable (10.8 ps in the flow's
+report above; the 23.8 ps between the two was not traced), and 12.5 ps of
+hold at the fast corner (12.9 ps in release 1.2). The drop
+analysis reads the listed fault of the command (``eot_top_eco:ir``: 5.54% VDD,
+5.83% VSS), and the flat drop check stands in (1.42% and 1.49%).
+
 What failed on the way
 ----------------------
 
@@ -265,3 +349,9 @@ What failed on the way
   chain 2's end; it now reads the count.
 - The router's check counts the held nets' converted shapes; the splice
   judges only violations that name a patch net.
+- The first ``make signoff`` on a clean checkout (commit ``9de91c4``) stopped
+  at the ECO's edit stage, whose stamp read ``patch.tcl`` before the spare
+  map had written it; the map now runs first (commit ``887898f``).
+- With the grouped compare merged, the spare map stopped at once: it
+  imported the one-shot miter that ``patch.py`` no longer has. It keeps its
+  own now, and gave the same patch (commit ``6a6b6a2``).
