@@ -15,8 +15,10 @@ items).
 
 These notes go with release 1.2.1 of the table, release 1.2's layouts
 (runs ``slice-route-14`` and ``top-route-10``, record ``release-1.2`` in
-``runs/``) with the top changed by a metal-only ECO (run ``eco-2``), which is
-in work and not yet signed off. Sections Release 1.2.1 and Release 1.2 say what changes
+``runs/``) with the top changed by a metal-only ECO (run ``eco-2``, record
+``release-1.2.1``, commit ``6a6b6a2``). Its top is released unsigned, as in
+releases 1.0 to 1.2, for the same listed fault of the sign-off command's drop
+analysis. Sections Release 1.2.1 and Release 1.2 say what changes
 for the chip against the releases before them. Figures in the sections after it that name runs
 ``slice-route-12`` and ``top-route-9`` are those of release 1.0, the layouts
 that release 1.1 kept. "Hand-off" means ``make handoff`` and its read-back
@@ -64,7 +66,8 @@ made with the top's spare cells. For the chip, this changes:
   4.7 ps later at the slow corner (run ``eco-2``).
 - **Abstract.** The outline, pins, pin shapes and pin order are release
   1.0's, which ``make eco-handoff`` compares with the committed pin table
-  (631 pins, 923 shapes).
+  (631 pins, 923 shapes; record ``release-1.2.1``). The hand-off's views,
+  spare list and scan reports are written into ``build/eco/handoff``.
 
 Release 1.2
 -----------

@@ -20,13 +20,17 @@ ten of the top's spare cells, with no cell added, removed, moved or resized
 (run ``eco-2``). The slices, their views and release 1.2's sources are
 unchanged: ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a copy,
 and ``make signoff`` rebuilds release 1.2 byte for byte before the ECO.
-It is in work: its whole sign-off on a clean checkout has not run yet.
+Release 1.2.1 is commit ``6a6b6a2``, and record ``release-1.2.1`` holds its
+runs on a clean checkout of that commit.
 
 ============================================  =============  ===============  =========
 Figure                                        Release 1.2    Release 1.2.1    Run
 ============================================  =============  ===============  =========
+Top's sign-off setup, slow                    34.6 ps        34.6 ps          eco-2
+Top's sign-off hold, fast                     12.9 ps        12.5 ps          eco-2
 Top's final setup, slow (flow report)         32.5 ps        10.8 ps          eco-2
 Top's final hold, fast (flow report)          13.8 ps        11.4 ps          eco-2
+Top's own power (goal 13.1 mW)                12.511 mW      12.514 mW        eco-2
 Flat functional setup, slow                   20.4 ps        10.8 ps          eco-2
 Flat functional hold, fast                    5.1 ps         3.5 ps           eco-2
 Worst slice-port margins, setup and hold      26.4, 3.0 ps   21.2, 2.1 ps     eco-2
@@ -36,6 +40,40 @@ Nets rerouted                                 -              34               ec
 Masks changed                                 -              M1 to M7,        eco-2
                                                              V1 to V6
 ============================================  =============  ===============  =========
+
+- Sign-off. ``make signoff`` on the clean checkout passed its 28 steps in
+  169 minutes. The slice gave SIGNOFF PASS, and both tops SIGNOFF OPEN on
+  the drop analysis alone, the fault of the command listed in
+  ``signoff/pending`` (rows ``eot_top:ir`` and ``eot_top_eco:ir``, 5.54% VDD
+  and 5.83% VSS on both):
+
+  .. code-block:: text
+
+     SIGNOFF PASS eot_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     SIGNOFF OPEN eot_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+     SIGNOFF OPEN eot_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+  With ``--release``, which admits nothing open, the slice passes and the
+  ECO top fails on that analysis alone, so release 1.2.1 is released
+  unsigned, as releases 1.0 to 1.2 were:
+
+  .. code-block:: text
+
+     SIGNOFF PASS eot_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF FAIL eot_top_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+  The flat drop check on the ECO layout stands in, at 1.42% VDD and 1.49%
+  VSS against 3%.
+- ECO check. The ECO's ``frozen`` item found no change to the base layers,
+  ports, pins, pin order, outline, M8, M9, V7 or V8, and none to the clock
+  tree but the freeze flop; the goals were met with no cell added, removed,
+  moved or resized and 34 nets rerouted (at most 34). ``equiv`` proved the
+  ECO netlist against the patched RTL's synthesis, and ``make eco-checks``
+  proved it again endpoint by endpoint (20,893 endpoints).
+- Hand-off. ``make eco-handoff`` writes release 1.2.1's views into
+  ``build/eco/handoff``. Its read-back passes, its abstract has release
+  1.0's outline and all 631 pins with the same 923 shapes, and its spare
+  list marks the ten used spares with their functions.
 
 Release 1.2
 -----------
@@ -238,8 +276,10 @@ analysis of the top stayed open as a listed fault of the command (record
 Rebuilding releases 1.0 and 1.1
 -------------------------------
 
-Release 1.2 is rebuilt by ``make signoff`` on a clean checkout of its commit
-beside the locked limits, as in its verdicts above. Releases 1.0 and 1.1 are
+Release 1.2.1, with release 1.2 under it, is rebuilt by ``make signoff`` on
+a clean checkout of commit ``6a6b6a2`` beside the locked limits, then ``make
+slice-release eco-release`` and ``make eco-handoff``, as in its verdicts
+above. Release 1.2 alone is rebuilt the same way from its own commit. Releases 1.0 and 1.1 are
 rebuilt from clean checkouts of their own commits, ``a2583a8`` and
 ``0acc7a4``, with their own limits and bench, in a folder where the sign-off
 command finds no locked limits beside the checkout, so that their lock item
