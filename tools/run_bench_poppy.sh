@@ -4,23 +4,19 @@ set -u
 cd "$(dirname "$0")/.."
 
 build_dir=build/bench_poppy
-runs=(
-  "+test=workload"
-  "+test=latency"
-  "+test=collisions"
-  "+test=fullsets"
-  "+test=tracker"
-  "+test=config"
-  "+test=sliceoff"
-  "+test=reset"
-  "+test=backpressure"
-)
 period_ns=1.0
 seed=1
 
-# Pick the runs named on the command line, or all of them
+# Pick the runs named on the command line, or every run in the design's run list
 if [ $# -gt 0 ]; then
   runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "no bench runs read from design.json" >&2
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 if ! command -v poppy > /dev/null; then
