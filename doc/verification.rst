@@ -201,6 +201,23 @@ Runs
        configuration reads.
      -
      -
+   * - ``+test=counters``
+     - Every counter zero after reset. One pair of sets filled, the tracker
+       filled with misses held at the atomic unit, and a completion that
+       waits on the full sets: probe mode, with two counter reads refused
+       because they wait in it, a stored key replayed, and a new key and its
+       back-to-back duplicate answered with one status 5. Six rounds of a
+       release that ends probe mode with a new key accepted 0 to 6 edges
+       after it, so that its probe miss is answered around the edge at which
+       the waiting completion goes in, each round followed by a new waiting
+       completion. Fails unless one of those status-5 responses leaves after
+       ``s_cmp_ready`` has risen. Then every counter's step exactly, every counter
+       kept when the table is turned off and on, and a reset while a probe
+       miss is looked up and a completion waits: every counter reads zero,
+       the cut miss is neither answered nor sent south, and counting starts
+       again from zero.
+     - E4
+     -
 
 Every sequence that the protocol models found (the case files in
 ``tests/cases``) is a directed step of the run named in the last column.
@@ -212,10 +229,12 @@ the youngest request's delete flag and for a release on the edge that frees
 its entry pass against that RTL as well, so they guard the rules without
 having shown a fault.
 
-All nine runs together take about 8 seconds of simulation in Verilator, with
-the build excluded. The workload, fullsets and backpressure runs take about
-1.5, 2 and 2 seconds, collisions about 1 second, and every other run less
-than a second.
+``tests/run_bench.sh`` and ``tools/run_bench_poppy.sh`` take their runs from
+the run list in ``design.json``. In a run of ``tests/run_bench.sh`` on the RTL
+of release 1.2.1, all ten runs together took 9.6 seconds of simulation in
+Verilator, with the build excluded. The workload, fullsets and backpressure
+runs took 1.8, 1.7 and 2.7 seconds, collisions 1.1 seconds, and every other
+run less than a second.
 
 Figures
 -------

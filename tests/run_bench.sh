@@ -4,22 +4,18 @@ set -u
 cd "$(dirname "$0")/.."
 
 build_dir=build/bench
-runs=(
-  "+test=workload"
-  "+test=latency"
-  "+test=collisions"
-  "+test=fullsets"
-  "+test=tracker"
-  "+test=config"
-  "+test=sliceoff"
-  "+test=reset"
-  "+test=backpressure"
-)
 period_ns=1.0
 
-# Pick the runs named on the command line, or all of them
+# Pick the runs named on the command line, or every run in the design's run list
 if [ $# -gt 0 ]; then
   runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "no bench runs read from design.json" >&2
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 # Make sure the build folder exists
