@@ -17,7 +17,8 @@ at which valid and ready are both high. Every functional output is driven by
 a register, and so is ``scan_out`` once the chains are stitched.
 A sender must hold valid and data until the transfer. While ``n_rsp_valid``
 or ``s_req_valid`` is low, its data output keeps the value of the last word
-transferred, and is zero from reset until the first transfer.
+transferred, and is zero from edge R+2 of a reset (see Reset) until the
+first transfer after it.
 
 =================  =====  =========  ================================================
 Port               Width  Direction  Description
@@ -181,7 +182,9 @@ With all four slices on and keys evenly spread, the table sustains one new
 atomic every two cycles, with the atomic unit's round trip (from the ``s_req``
 transfer to the ``s_cmp`` transfer of the same key) up to 95 cycles. With one
 slice off, its partner carries every lookup and delete of its pair, and the
-sustained rate falls to one atomic every three cycles.
+sustained rate falls to one atomic every three cycles. A sender that offers
+more can see deletes fall behind, sets fill and requests answered with
+status 5.
 
 ==========================  =========
 Resource                    Size
@@ -199,14 +202,18 @@ Backpressure
   fill when the tracker has no free entry, the request FIFO is full, the lookup
   queues are full (slices out of response credits), a configuration packet
   waits, or a refused packet waits for room in the spine's own response
-  queue.
-- ``n_rel_ready`` falls while earlier releases are still being expanded into
-  deletes. A release of n keys holds the release port for at least n cycles,
-  and longer while the delete queues are full.
+  queue, which sends its responses north in the order in which they entered
+  it.
+- ``n_rel_ready`` falls while the port holds two releases, the one being
+  expanded into deletes and the next. A release of n keys is expanded one key
+  a cycle, so it is held at least n cycles, and longer while the delete queues
+  are full or deferred deletes take their turn.
 - ``s_cmp_ready`` falls when a completion finds both candidate sets full, when
   the insert path is full, and when the spine's own response queue is full.
-  A completion that goes north unchanged (unmatched, or with the table off)
-  holds the completion port for two cycles.
+  The completion port holds two completions. One that goes north unchanged
+  (unmatched, or with the table off) stays two cycles at the head of the
+  port, so after the first two such completions are taken at most one every
+  two cycles.
 - When ``n_rsp_ready`` stays low, responses fill the slices' response buffers,
   response credits run out, and lookups and inserts stop issuing. Deletes go on,
   because they make no response.
@@ -217,8 +224,9 @@ Full sets and probe mode
 
 When a completion finds both candidate sets full, it waits, and ``s_cmp_ready``
 stays low until a delete frees a way in one of them. The waiting completion
-queries its sets again every few cycles, so it is placed within about ten
-cycles of the delete. While it waits the table
+queries its sets again every five cycles, so with no other traffic its
+response is on ``n_rsp`` at most 20 edges after the ``n_rel`` transfer of a
+one-key release that frees a way in one of its sets. While it waits the table
 is in probe mode. A request that cannot enter the tracker in probe mode,
 because no tracker entry is free or the request FIFO is full, is looked up
 through the single probe entry. A hit is replayed as usual. A miss
@@ -386,12 +394,14 @@ Counter freeze). It has no other effect, so a refused write of ``control``
 leaves bit 5 as it was too.
 
 Turning the table off (bit 0 from 1 to 0) drops every stored result and every
-queued delete, deliberately. Turning it on starts with an empty table. A write
-that leaves bit 0 unchanged keeps the contents. With the table off, atomics go
-south without a lookup and in order, completions go north unchanged without an
-insert and are not counted, and releases are accepted and dropped. Requests
-sent south while the table is off have no tracker entry, so their retries are
-not protected.
+queued delete, deliberately. Responses already made, in the slices' buffers
+or on the way north, are still delivered. Turning it on starts with an empty
+table. A write that leaves bit 0 unchanged keeps the contents. With the table
+off, atomics go south without a lookup and in order, completions go north
+unchanged without an insert and are not counted, and releases are accepted and
+dropped. A completion that waits in the completion port while a write turns
+the table on or off may be counted or not. Requests sent south while the table
+is off have no tracker entry, so their retries are not protected.
 
 A slice that is off receives no command. Every set of a slice that is off is
 served by the other slice of its pair (see Hash).
@@ -513,7 +523,7 @@ Port                   Width  Direction  Description
 ``cmd_index``          6      in         Tracker index, returned with the result
 ``cmd_status``         3      in         Insert only
 ``cmd_result``         64     in         Insert only
-``flush``              1      in         Clears every valid flop
+``flush``              1      in         Clears the valid flops of every set
 ``query_set``          8      in         Occupancy query
 ``occupancy``          3      out        Valid ways of the queried set, 0 to 4
 ``result_valid``       1      out        One result for each command
@@ -547,8 +557,9 @@ An insert uses the SRAM on edges 1 and 2, so the spine never sends a command
 on the edge after an insert. Every other command can follow on the next edge,
 and sees the valid flops and key row left by the command before it. A lookup
 compares only ways whose valid flop is set. The slice asserts that an insert
-finds a free way. ``flush`` clears every valid flop on the edge after it is
-registered. While ``scan_en`` is high the SRAMs are disabled.
+finds a free way. ``flush`` clears the valid flops of every set on the edge
+after it is registered. The response buffer keeps its responses. While
+``scan_en`` is high the SRAMs are disabled.
 
 Occupancy query
 ~~~~~~~~~~~~~~~
