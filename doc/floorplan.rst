@@ -257,9 +257,9 @@ Timing after placement).
 Mode and ports                        Input max  Input min  Output max  Output min
 ====================================  =========  =========  ==========  ==========
 ``func``, functional ports            400 ps     0 ps       400 ps      0 ps
-``func``, ``scan_in``, ``scan_out``   600 ps     -20 ps     750 ps      -20 ps
+``func``, ``scan_in``, ``scan_out``   600 ps     -40 ps     750 ps      -20 ps
 ``shift``, functional ports           4,000 ps   0 ps       4,000 ps    0 ps
-``shift``, ``scan_in``, ``scan_out``  5,000 ps   -20 ps     5,000 ps    -20 ps
+``shift``, ``scan_in``, ``scan_out``  5,000 ps   -40 ps     5,000 ps    -20 ps
 ``shift``, ``scan_en``                5,000 ps   -75 ps     none        none
 ====================================  =========  =========  ==========  ==========
 

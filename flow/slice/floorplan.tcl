@@ -442,7 +442,7 @@ foreach members $pin_names {
 puts "floorplan: $port_count ports on the east edge, $step tracks apart"
 
 # Build the power grid
-# Each net's straps repeat every 226 M5 tracks. A VDD strap then lands 0.6 um
+# Each net's straps repeat every 180 M5 tracks. A VDD strap then lands 0.6 um
 # inside the cell rows at the macro block's edge, so that no row there draws
 # its current through 9 um of rails from the next strap east.
 set strap_pitch [expr {ceil($::env(STRAP_PITCH) / 0.096) * 0.096}]
