@@ -238,6 +238,6 @@ Weaknesses and what was not run
   arcs of the three views read 406.9 to 681.1 ps slow, 287.5 to 470.9 ps
   typical and 216.9 to 348.1 ps fast, so the fast view does not carry the
   slow delays.
-- The commits after ``6a6b6a2`` change documents and run records only:
-  ``runs/signoff.csv`` takes the ECO top's figures that this build's
+- The commits after ``6a6b6a2`` that land this record change documents and
+  run records only: ``runs/signoff.csv`` takes the ECO top's figures that this build's
   ``make signoff`` recorded, which ``make eco-release`` compared.
