@@ -230,9 +230,9 @@ its entry pass against that RTL as well, so they guard the rules without
 having shown a fault.
 
 ``tests/run_bench.sh`` and ``tools/run_bench_poppy.sh`` take their runs from
-the run list in ``design.json``. In a run of ``tests/run_bench.sh`` on the RTL
-of release 1.2.1, all ten runs together took 9.6 seconds of simulation in
-Verilator, with the build excluded. The workload, fullsets and backpressure
+the run list in ``design.json``. In a run of ``tests/run_bench.sh`` on ``rtl/``
+(the RTL of release 1.2), all ten runs together took 9.6 seconds of
+simulation in Verilator, with the build excluded. The workload, fullsets and backpressure
 runs took 1.8, 1.7 and 2.7 seconds, collisions 1.1 seconds, and every other
 run less than a second.
 
