@@ -337,8 +337,8 @@ row names the test or run that covers it.
      - ``retried`` counts one per status-5 response when it is queued
        north, whether or not probe mode has ended by then. An absorbed
        duplicate shares that response.
-     - The interface specification, section Registers; the directed runs
-       of ``eco/bench.patch``
+     - The interface specification, section Registers; the bench's
+       ``counters`` run
    * - E5
      - CI would not run the shipped 1.1 design.
      - Moderate
